@@ -299,16 +299,19 @@ Scan
 Each channel has eight chains of 515 or 516 flops. The top threads chain j
 (0 to 7) through chain j of every channel, from channel 0 down to channel
 7, so each of these chains holds about 4,120 flops. A channel's scan pins
-sit on its west edge near its south corner. ``scan_in[0]`` to
-``scan_in[7]`` enter on the west edge beside the north band, a short run
-down the west column to channel 0's scan pins, while the other test ports
+are spread along its west edge. ``scan_in[j]`` (0 to 7) enters on the
+west edge level with channel 0's own ``scan_in[j]`` pin, one straight run
+across the west column, while the other test ports
 (``scan_in[8]``, ``scan_in[9]``, ``scan_en``, ``test_mode`` and every
 ``scan_out``) stay on the south edge. From the south edge the eight channel
 scan inputs climbed about 560 um: in run 13 they had no repeater and
 reached 1,358 ps of transition, and with a repeater in every plain channel
 they still missed setup in ``func`` by 157 ps at the clock tree stage
 (a trial clock tree of run 16), since the channels' view times their scan
-inputs against ``core_clk`` in that mode too. Between
+inputs against ``core_clk`` in that mode too. Beside the north band
+(run 16) they ran down past channel 0's rate pins, where the applied
+settings of the seven channels below already pass, and detailed routing
+stopped on shorts at that edge. Between
 channels a chain hops from one channel's scan pins to the next one's, about
 80 um down the west column, and ``scan_out[j]`` leaves channel 7 beside the
 south edge. The two ends of a hop hang on different quarter buffers, so its

@@ -1,6 +1,7 @@
 # zander_hist detailed route
 
 source flow/zander_hist/libraries.tcl
+source flow/zander_hist/route_abstract.tcl
 set_thread_count 8
 
 read_db $top_build/stages/9_hold.odb
@@ -9,6 +10,7 @@ set reports $top_build/reports
 file mkdir $reports
 
 set_routing_layers -signal M2-M7 -clock M6-M7
+set keepouts [channel_edge_keepouts]
 detailed_route -output_drc $reports/10_route_drc.rpt -output_maze $reports/10_route_maze.log \
   -drc_report_iter_step 10 -verbose 1
 
@@ -24,6 +26,9 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 puts "detailed route: $markers markers"
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 if {$markers} {
   write_db $top_build/stages/10_detail_route.markers.odb
   error "detailed route left $markers markers, see $reports/10_route_drc.rpt"

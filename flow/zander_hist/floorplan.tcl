@@ -306,10 +306,12 @@ dict for {area instances} $areas {
 # Lane c enters on the west edge level with channel c, records leave at the middle of
 # the east edge, the bus, clocks and resets enter on the north edge with core_clk at
 # its middle, and the test ports sit on the south edge, except the scan inputs of the
-# channel chains. Those chains start in channel 0, so scan_in[0] to scan_in[7] enter on
-# the west edge beside the north band, a short run from channel 0's scan pins. From the
-# south edge they climbed 560 um and missed setup by 157 ps at the clock tree stage, with
-# a repeater in every plain channel (trial of run 16).
+# channel chains. Those chains start in channel 0, so scan_in[c] enters on the west edge
+# level with channel 0's own scan_in[c] pin, one straight M4 run across the west column.
+# From the south edge they climbed 560 um and missed setup by 157 ps at the clock tree stage,
+# with a repeater in every plain channel (trial of run 16). Beside the north band (run 16)
+# they ran down past channel 0's rate pins, where 581 applied lines to the channels below
+# already pass, and detailed routing stopped on shorts at that edge.
 foreach entry $channels {
   lassign $entry index inst
   lassign [dict get $channel_boxes $index] x1 y1 x2 y2
@@ -326,11 +328,18 @@ set_io_pin_constraint -pin_names [get_ports res_*] \
   -region right:[expr {$middle_y - 15}]-[expr {$middle_y + 15}]
 set_io_pin_constraint -pin_names [get_ports {H* core_rst_n}] \
   -region top:[expr {$die_width / 2 - 100}]-[expr {$die_width / 2 + 100}]
-set channel_scan_inputs {}
+set channel_0_y [lindex [dict get $channel_boxes 0] 1]
+set m4_width [expr {[[[ord::get_db_tech] findLayer M4] getWidth] / double($dbu)}]
 for {set chain 0} {$chain < 8} {incr chain} {
-  lappend channel_scan_inputs scan_in\[$chain\]
+  set mterm [$channel_master findMTerm scan_in\[$chain\]]
+  if {$mterm eq "NULL"} {
+    error "hist_channel has no scan_in\[$chain\]"
+  }
+  set pin_box [$mterm getBBox]
+  set pin_y [expr {$channel_0_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  place_pin -pin_name scan_in\[$chain\] -layer M4 -location [list 0 $pin_y] \
+    -pin_size [list 0.084 $m4_width] -force_to_die_boundary
 }
-set_io_pin_constraint -pin_names $channel_scan_inputs -region left:[expr {$north_y + 2}]-[expr {$die_height - 2}]
 set_io_pin_constraint -pin_names [get_ports {scan_in[8] scan_in[9] scan_en scan_out* test_mode}] \
   -region bottom:[expr {$die_width / 2 - 60}]-[expr {$die_width / 2 + 60}]
 place_pin -pin_name core_clk -layer M5 -location [list [snap [expr {$die_width / 2}] 0.048] $die_height] \

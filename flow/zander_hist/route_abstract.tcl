@@ -65,7 +65,38 @@ proc use_routing_abstract {corners} {
   if {[llength $obstructions] != 8} {
     error "expected 8 channels on the routing abstract, found [llength $obstructions]"
   }
+  lappend obstructions {*}[channel_edge_keepouts]
   set route_state [list $channel_master $route_master $obstructions]
+}
+
+# Channel edge keep-outs
+# The routing cells that straddle a channel's west or east edge keep M6 and M7 guides, and
+# detailed routing put its M7 to M6 vias for such nets on M7 tracks just inside the channel,
+# whose M6 wire then shorted with the channel: three of the four markers of run 16, on nets
+# that only pass channel 0. M6 and M7 are kept out of a strip 0.6 um either side of each edge,
+# wider than the routing cell (0.57 um), for the whole height of the channel; the channel's pins
+# are on M4 and its supply pins were joined by the power grid. The caller destroys the list.
+proc channel_edge_keepouts {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set half [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach edge [list [$box xMin] [$box xMax]] {
+      foreach layer {M6 M7} {
+        lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
+          [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]]
+      }
+    }
+  }
+  if {[llength $keepouts] != 32} {
+    error "expected 32 channel edge keep-outs, made [llength $keepouts]"
+  }
+  return $keepouts
 }
 
 proc restore_channel_abstract {} {
