@@ -53,4 +53,4 @@ channel-clock-check-selftest: $(CLOCK_CHECK_ODB)
 
 # Full sign-off run
 channel-signoff: $(CHANNEL_STAGES)/10_final.gds
-	signoff run signoff/hist_channel.toml --out build/signoff/hist_channel -j 6
+	signoff run signoff/hist_channel.toml --out build/signoff/hist_channel -j 8

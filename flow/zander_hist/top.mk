@@ -215,7 +215,7 @@ zander_hist-bump-sites-selftest: $(TOP_STAGES)/2_floorplan.odb
 
 # Full sign-off run
 zander_hist-signoff: $(TOP_STAGES)/11_final.gds zander_hist-bump-sites
-	signoff run signoff/zander_hist.toml --out build/signoff/zander_hist -j 4
+	signoff run signoff/zander_hist.toml --out build/signoff/zander_hist -j 12
 
 # Tree route check self-test
 zander_hist-tree-routes-selftest: $(TOP_STAGES)/8_cts.odb
