@@ -278,13 +278,13 @@ Findings
        contents.
      - low
      - None to the design. The flag is the AND of the pockets' flags, and
-       the pockets clear in lockstep, so the mutant is equivalent: a
-       SymbiYosys proof over two pockets passes, and the same proof fails at
-       step 129 on a pocket that never clears.
+       the pockets clear in lockstep, so the mutant is equivalent. A
+       SymbiYosys proof over the channel's four pockets passes, and the same
+       proof fails at step 129 on a pocket that never clears.
      - ``make check-formal`` and ``check-formal-selftest``
-     - Proof passed and self-test failed as expected; the four-pocket
-       case is not proven. SymbiYosys is not installable from the
-       distribution's packages, so CI does not run it.
+     - Proof over four pockets passed and self-test failed as expected.
+       SymbiYosys is not installable from the distribution's packages, so
+       CI does not run it.
 
 Review of the clock tree
 ------------------------

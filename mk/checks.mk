@@ -57,7 +57,7 @@ checks-selftest: $(CHECKS_ODB) check-formal-selftest
 	@echo "PASS: every check failed on its broken input"
 
 # Equivalence of the top's surviving mutant
-# The proof covers two pockets, and tests/formal/pocket_pair.sby gives the argument for four.
+# The proof covers the four pockets of hist_channel (tests/formal/pocket_quad.sby).
 # The design log must show the inverter, or the proof would pass on the unmutated compare.
 FORMAL     := build/formal
 FORMAL_SBY := sby -j 1 -f
@@ -65,17 +65,17 @@ FORMAL_CEX := DONE (FAIL, rc=2)
 
 check-formal:
 	mkdir -p $(FORMAL)
-	$(FORMAL_SBY) -d $(FORMAL)/pocket_pair tests/formal/pocket_pair.sby prove > $(FORMAL)/pocket_pair.log 2>&1 \
-	  || { tail -n 5 $(FORMAL)/pocket_pair.log; echo "FAIL: pocket pair proof, see $(FORMAL)/pocket_pair.log"; exit 1; }
-	@grep -q 'Add input inverter at hist_readout_mutant.flag_compare_0.A.1.' $(FORMAL)/pocket_pair/model/design.log \
-	  || { echo "FAIL: mutant not applied, see $(FORMAL)/pocket_pair/model/design.log"; exit 1; }
-	@grep -q 'DONE (PASS, rc=0)' $(FORMAL)/pocket_pair.log || { echo "FAIL: no PASS from sby, see $(FORMAL)/pocket_pair.log"; exit 1; }
-	@echo "PASS: $$(grep -m1 'DONE (PASS' $(FORMAL)/pocket_pair.log)"
+	$(FORMAL_SBY) -d $(FORMAL)/pocket_quad tests/formal/pocket_quad.sby prove > $(FORMAL)/pocket_quad.log 2>&1 \
+	  || { tail -n 5 $(FORMAL)/pocket_quad.log; echo "FAIL: four-pocket proof, see $(FORMAL)/pocket_quad.log"; exit 1; }
+	@grep -q 'Add input inverter at hist_readout_mutant.flag_compare_0.A.1.' $(FORMAL)/pocket_quad/model/design.log \
+	  || { echo "FAIL: mutant not applied, see $(FORMAL)/pocket_quad/model/design.log"; exit 1; }
+	@grep -q 'DONE (PASS, rc=0)' $(FORMAL)/pocket_quad.log || { echo "FAIL: no PASS from sby, see $(FORMAL)/pocket_quad.log"; exit 1; }
+	@echo "PASS: $$(grep -m1 'DONE (PASS' $(FORMAL)/pocket_quad.log)"
 
 # The mutated pocket never sets its flag, which must give a counterexample
 check-formal-selftest:
 	mkdir -p $(FORMAL)
-	$(call expect_failure,pocket pair proof,$(FORMAL)/never_cleared.log,$(FORMAL_CEX),$(FORMAL_SBY) -d $(FORMAL)/never_cleared tests/formal/pocket_pair.sby never_cleared)
+	$(call expect_failure,four-pocket proof,$(FORMAL)/never_cleared.log,$(FORMAL_CEX),$(FORMAL_SBY) -d $(FORMAL)/never_cleared tests/formal/pocket_quad.sby never_cleared)
 	@grep -q 'Add output constant 0 at hist_readout_mutant.flag_compare_0.Y.0.' $(FORMAL)/never_cleared/model/design.log \
 	  || { echo "selftest FAIL: flag compare not tied low, see $(FORMAL)/never_cleared/model/design.log"; exit 1; }
 	@echo "PASS: the proof failed on a pocket that never sets its flag"
