@@ -94,6 +94,159 @@ set lib_name ${level}_[string tolower $corner]
 write_timing_model -library_name $lib_name $out/$lib_name.lib
 
 # Abstract, once
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $level ne "zander_hist"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}
+
+# Top abstract with the M9 straps as supply pins
+# The top's abstract of run 13 gave VDD and VSS one M9 shape each, at the north-east corner, and
+# the die needs every strap to place its bumps against. The pins' M9 shapes are therefore replaced
+# by the nets' M9 special wires. The raw abstract stays in the work folder, and a top without M9
+# straps on either net stops here, so no abstract without them reaches the views.
+if {$corner eq "SS" && $level eq "zander_hist"} {
+  set straps [dict create]
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set boxes {}
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+            lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+        }
+      }
+    }
+    if {![llength $boxes]} {
+      error "views: $odb has no M9 strap on $name"
+    }
+    dict set straps $name [lsort -integer -index 0 [lsort -unique $boxes]]
+  }
+
+  set raw_lef $work/$level.lef
+  write_abstract_lef -bloat_occupied_layers $raw_lef
+  set handle [open $raw_lef]
+  set lines [split [read -nonewline $handle] \n]
+  close $handle
+
+  set dbu [$block getDbUnitsPerMicron]
+  proc lef_rect {box dbu} {
+    set microns {}
+    foreach value $box {
+      lappend microns [regsub {\.0$} [expr {$value / double($dbu)}] ""]
+    }
+    return "RECT  $microns ;"
+  }
+
+  # The M9 obstruction is cut back to the gaps between the straps. Left whole it would cover the
+  # pins, and a die tool could flag its V9 vias on the straps as shorts to the block. The gaps
+  # stay obstructed, so the die still routes nothing on M9 across the block.
+  set lef {}
+  set pin ""
+  set section ""
+  set layer ""
+  set written {}
+  set obstruction_pieces 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set key [lindex $words 0]
+
+    # Supply pins
+    if {$section eq "" && $key eq "PIN"} {
+      set pin [lindex $words 1]
+    } elseif {[dict exists $straps $pin]} {
+      if {$key eq "PORT"} {
+        set section PORT
+        set port [list $line]
+        set layer ""
+        set kept 0
+        continue
+      }
+      if {$section eq "PORT"} {
+        if {$key eq "END"} {
+          if {$kept} {
+            lappend lef {*}$port $line
+          }
+          set section ""
+        } elseif {$key eq "LAYER"} {
+          set layer [lindex $words 1]
+          if {$layer ne "M9"} {
+            lappend port $line
+          }
+        } elseif {$layer ne "M9"} {
+          lappend port $line
+          set kept 1
+        }
+        continue
+      }
+      if {$key eq "END" && [lindex $words 1] eq $pin} {
+        lappend lef "    PORT" "      LAYER M9 ;"
+        foreach box [dict get $straps $pin] {
+          lappend lef "        [lef_rect $box $dbu]"
+        }
+        lappend lef "    END"
+        dict set written $pin [llength [dict get $straps $pin]]
+        set pin ""
+      }
+    }
+
+    # Obstructions
+    if {$key eq "OBS"} {
+      set section OBS
+      set layer ""
+    } elseif {$section eq "OBS"} {
+      if {$key eq "END"} {
+        set section ""
+      } elseif {$key eq "LAYER"} {
+        set layer [lindex $words 1]
+      } elseif {$layer eq "M9" && [regexp {^\s*RECT\s+([-.\d]+)\s+([-.\d]+)\s+([-.\d]+)\s+([-.\d]+)\s*;} $line -> x0 y0 x1 y1]} {
+        set pieces [list [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+          [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]]
+        foreach strap [concat {*}[dict values $straps]] {
+          lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+          set remaining {}
+          foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$strap_x0 >= $x1 || $strap_x1 <= $x0 || $strap_y0 >= $y1 || $strap_y1 <= $y0} {
+              lappend remaining $piece
+              continue
+            }
+            if {$x0 < $strap_x0} {
+              lappend remaining [list $x0 $y0 $strap_x0 $y1]
+            }
+            if {$strap_x1 < $x1} {
+              lappend remaining [list $strap_x1 $y0 $x1 $y1]
+            }
+            set middle_x0 [expr {max($x0, $strap_x0)}]
+            set middle_x1 [expr {min($x1, $strap_x1)}]
+            if {$y0 < $strap_y0} {
+              lappend remaining [list $middle_x0 $y0 $middle_x1 $strap_y0]
+            }
+            if {$strap_y1 < $y1} {
+              lappend remaining [list $middle_x0 $strap_y1 $middle_x1 $y1]
+            }
+          }
+          set pieces $remaining
+        }
+        foreach piece $pieces {
+          lappend lef "     [lef_rect $piece $dbu]"
+        }
+        incr obstruction_pieces [llength $pieces]
+        continue
+      }
+    }
+
+    lappend lef $line
+  }
+
+  foreach name {VDD VSS} {
+    if {![dict exists $written $name]} {
+      error "views: $raw_lef has no pin $name"
+    }
+    puts "views: $name pin with [dict get $written $name] M9 straps"
+  }
+  puts "views: M9 obstruction in $obstruction_pieces pieces between the straps"
+  set handle [open $out/$level.lef w]
+  puts $handle [join $lef \n]
+  close $handle
 }
