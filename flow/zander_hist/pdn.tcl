@@ -60,7 +60,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Channel grid
-define_pdn_grid -name channel -macro -cells hist_channel -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# The core grid's straps stop at this halo round each channel. At the placement halo of 1.08 um
+# they stopped exactly at the rail of the first row beside a channel, which got no via down from
+# M5 and drew its current along M1 and M2 from the columns: the top's worst drop of run 13
+# (12.9 mV at a north band clock buffer on the row above channel 0). At 0.54 um those rails get
+# their vias (a grid stage probe of run 17: 32.3 mV down to 8.1 mV, default activity).
+define_pdn_grid -name channel -macro -cells hist_channel -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid channel -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
