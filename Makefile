@@ -103,7 +103,7 @@ early-channel: $(CHANNEL)/stages/6_detail_place.odb
 # Both levels from the checkout to GDS, the sign-off command on each, and the project's own checks.
 # Every step runs even when one before it fails, and the target fails if any step did.
 SIGNOFF_STEPS := channel-backend channel-signoff checks check-floorplan zander_hist-views \
-  zander_hist-backend zander_hist-signoff check-top-floorplan check-scan-shift-top flat-timing drop-shares
+  zander_hist-backend zander_hist-signoff check-top-floorplan check-scan-shift-top check-slvt-top flat-timing drop-shares
 
 .PHONY: signoff
 signoff:

@@ -53,7 +53,7 @@ checks-selftest: $(CHECKS_ODB) check-formal-selftest
 	$(call expect_failure,scan shift,$(CHECKS_SELFTEST)/broken_enable.log,bits wrong,$(PYTHON) scripts/sim_scan_shift.py hist_channel $(CHECKS_SELFTEST)/broken_enable.v --out $(CHECKS_SELFTEST)/broken_enable)
 
 # SLVT share of a netlist with every cell swapped to SLVT
-	$(call expect_failure,SLVT share,$(CHECKS_SELFTEST)/all_slvt.log,FAIL: SLVT share,$(PYTHON) scripts/check_slvt.py $(CHECKS_SELFTEST)/all_slvt.v)
+	$(call expect_failure,SLVT share,$(CHECKS_SELFTEST)/all_slvt.log,FAIL: design SLVT share,$(PYTHON) scripts/check_slvt.py $(CHECKS_SELFTEST)/all_slvt.v)
 	@echo "PASS: every check failed on its broken input"
 
 # Equivalence of the top's surviving mutant
@@ -90,7 +90,10 @@ CHECKS_TOP_FINAL    := $(or $(TOP_ODB),build/zander_hist/stages/11_final.odb)
 CHECKS_TOP_PLACED   := $(or $(TOP_ODB),build/zander_hist/stages/7_detail_place.odb)
 CHANNEL_ODB         ?= build/hist_channel/stages/10_final.odb
 
-.PHONY: check-scan-shift-top check-top-floorplan checks-top-selftest
+.PHONY: check-scan-shift-top check-top-floorplan check-slvt-top checks-top-selftest
+
+check-slvt-top:
+	$(PYTHON) scripts/check_slvt.py $(CHECKS_TOP_FINAL) --channel $(CHANNEL_ODB) --out $(CHECKS_TOP)/slvt
 
 check-scan-shift-top:
 	$(PYTHON) scripts/sim_scan_shift.py zander_hist $(CHECKS_TOP_FINAL) $(CHANNEL_ODB) --out $(CHECKS_TOP)/scan_shift

@@ -33,18 +33,43 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="database (.odb) or netlist")
     parser.add_argument("--out", default="build/checks/slvt", help="build folder")
+    parser.add_argument("--channel", help="channel database or netlist, counted --copies times into the whole design")
+    parser.add_argument("--copies", type=int, default=8, help="channel instances in the top")
     args = parser.parse_args()
 
-    design = Path(args.design)
-    try:
-        if not design.is_file():
-            raise RuntimeError(f"missing {design}")
-        netlist = netlist_of(design, Path(args.out))
-    except (RuntimeError, FileNotFoundError, subprocess.TimeoutExpired) as error:
-        print(f"FAIL: {error}")
-        return 1
+    levels = [("design", Path(args.design), 1)]
+    if args.channel:
+        levels.append(("channel", Path(args.channel), args.copies))
+    counts = []
+    for name, design, copies in levels:
+        try:
+            if not design.is_file():
+                raise RuntimeError(f"missing {design}")
+            netlist = netlist_of(design, Path(args.out))
+        except (RuntimeError, FileNotFoundError, subprocess.TimeoutExpired) as error:
+            print(f"FAIL: {error}")
+            return 1
+        flavours = count_flavours(netlist)
+        if not flavours:
+            print(f"FAIL: no standard cells in {netlist}")
+            return 1
+        counts.append((name, flavours, copies))
 
-    # Taps, fillers and decaps have no signal pins, so they are written without connections and left out.
+    failed = False
+    for name, flavours, _ in counts:
+        print(f"{name}: " + ", ".join(f"_{flavour} {count}" for flavour, count in sorted(flavours.items())))
+        failed |= not report(name, flavours)
+    if len(counts) > 1:
+        whole = Counter()
+        for _, flavours, copies in counts:
+            for flavour, count in flavours.items():
+                whole[flavour] += copies * count
+        failed |= not report(f"whole design (channel x {args.copies})", whole)
+    return 1 if failed else 0
+
+
+# Taps, fillers and decaps have no signal pins, so they are written without connections and left out.
+def count_flavours(netlist):
     flavours = Counter()
     for line in netlist.read_text().splitlines():
         match = INSTANCE.match(line)
@@ -52,16 +77,15 @@ def main():
             cell = STANDARD_CELL.search(match.group(1))
             if cell:
                 flavours[cell.group(1)] += 1
+    return flavours
 
+
+def report(name, flavours):
     total = sum(flavours.values())
-    if total == 0:
-        print(f"FAIL: no standard cells in {netlist}")
-        return 1
     share = 100.0 * flavours["SL"] / total
-    print(", ".join(f"_{flavour} {count}" for flavour, count in sorted(flavours.items())))
     verdict = "PASS" if share <= LIMIT else "FAIL"
-    print(f"{verdict}: SLVT share {share:.1f}% ({flavours['SL']} of {total} standard cells), limit {LIMIT:.0f}%")
-    return 0 if verdict == "PASS" else 1
+    print(f"{verdict}: {name} SLVT share {share:.1f}% ({flavours['SL']} of {total} standard cells), limit {LIMIT:.0f}%")
+    return verdict == "PASS"
 
 
 if __name__ == "__main__":
