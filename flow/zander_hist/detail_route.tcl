@@ -15,17 +15,33 @@ detailed_route -output_drc $reports/10_route_drc.rpt -output_maze $reports/10_ro
   -drc_report_iter_step 10 -verbose 1
 
 # Markers
-# The router writes one block of lines per marker, each opened by its rule. A database with
-# markers is kept beside the stage to look at, never as the stage.
+# The router writes one block of lines per marker: its rule, its sources and its box. A marker
+# between one net and the edge keep-outs alone is listed but does not stop the stage, because
+# the keep-outs are routing blockages that are gone from the database, so nothing in the layout
+# stands there; the sign-off DRC judges the GDS. Any other marker keeps a database beside the
+# stage to look at, never as the stage.
 set markers 0
+set keepout_markers 0
 set handle [open $reports/10_route_drc.rpt]
+set rule ""
 foreach line [split [read $handle] \n] {
-  if {[string match "violation type:*" $line]} {
+  if {[regexp {^violation type:\s*(.*)$} $line -> rule]} {
+    continue
+  }
+  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    continue
+  }
+  set nets [regexp -all {\mnet:} $sources]
+  set others [regexp -all {\minst:|\mpin:|\mbterm:} $sources]
+  if {$nets == 1 && !$others && [string match *obstruction:* $sources]} {
+    incr keepout_markers
+    puts "detailed route: $rule against the edge keep-outs alone, $sources"
+  } else {
     incr markers
   }
 }
 close $handle
-puts "detailed route: $markers markers"
+puts "detailed route: $markers markers, $keepout_markers against the edge keep-outs alone"
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }

@@ -70,47 +70,32 @@ proc use_routing_abstract {corners} {
 }
 
 # Channel edge keep-outs
-# The routing cells that straddle a channel's west or east edge keep M6 and M7 guides, and
-# detailed routing put its M7 to M6 vias for such nets on M7 tracks just inside the channel,
-# whose M6 wire then shorted with the channel: three of the four markers of run 16, on nets
-# that only pass channel 0. M6 and M7 are kept out of a strip 0.6 um either side of each edge,
-# wider than the routing cell (0.57 um), for the whole height of the channel; the channel's pins
-# are on M4 and its supply pins were joined by the power grid. The caller destroys the list.
+# The routing cells that straddle a channel's west or east edge keep M7 guides, and detailed
+# routing put the M7 to M6 vias of such nets on M7 tracks just inside the channel, whose M6 wire
+# then shorted with the channel: three of the four markers of run 16, on nets that only pass
+# channel 0. M7 is kept out of a strip 0.6 um wide inside each edge, wider than the part of the
+# routing cell (0.57 um) that lies over the channel, for the channel's whole height. M6 inside
+# needs no strip, since the channel obstructs it. Strips outside the edges, on M6 and M7, left a
+# spacing marker against the strip itself in run 17. The caller destroys the list.
 proc channel_edge_keepouts {} {
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set half [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set width [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
   set keepouts {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    foreach edge [list [$box xMin] [$box xMax]] {
-      foreach layer {M6 M7} {
-        lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
-          [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]]
-      }
-    }
+    lappend keepouts [odb::dbObstruction_create $block $m7 \
+      [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]]
+    lappend keepouts [odb::dbObstruction_create $block $m7 \
+      [expr {[$box xMax] - $width}] [$box yMin] [$box xMax] [$box yMax]]
   }
-  if {[llength $keepouts] != 32} {
-    error "expected 32 channel edge keep-outs, made [llength $keepouts]"
+  if {[llength $keepouts] != 16} {
+    error "expected 16 channel edge keep-outs, made [llength $keepouts]"
   }
   return $keepouts
-}
-
-proc restore_channel_abstract {} {
-  global route_state
-  lassign $route_state channel_master route_master obstructions
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getMaster] eq $route_master && ![$inst swapMaster $channel_master]} {
-      error "cannot give [$inst getName] its own abstract back"
-    }
-  }
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  odb::dbLib_destroy [$route_master getLib]
 }
 
 # Routing stage session
