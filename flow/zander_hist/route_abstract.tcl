@@ -98,6 +98,20 @@ proc channel_edge_keepouts {} {
   return $keepouts
 }
 
+proc restore_channel_abstract {} {
+  global route_state
+  lassign $route_state channel_master route_master obstructions
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $route_master && ![$inst swapMaster $channel_master]} {
+      error "cannot give [$inst getName] its own abstract back"
+    }
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  odb::dbLib_destroy [$route_master getLib]
+}
+
 # Routing stage session
 # The tree route, global route and hold stages open their database the same way: one corner, the
 # channels on the routing abstract, the flow constraints on the built tree, and the routing
