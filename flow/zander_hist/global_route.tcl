@@ -21,7 +21,9 @@ global_route -congestion_report_file $reports/9_congestion.rpt -verbose -allow_c
 estimate_parasitics -global_routing
 
 # Electrical repair on the routed wires
-repair_design -slew_margin 10
+# Extracted after detailed routing, transitions came out about 15% over this stage's estimate:
+# 238 pins over 100 ps against 9 here (run 17). Repair aims at 75 ps for that reason.
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_design.rpt -allow_congestion
@@ -39,7 +41,7 @@ global_route -end_incremental -congestion_report_file $reports/9_congestion_repa
 # Setup repair takes out buffers where that gains time, and left up to 224 ps of transition
 # behind (trial of run 16), so the electrical repair runs once more.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_design_2.rpt -allow_congestion
