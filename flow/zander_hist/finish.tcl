@@ -28,9 +28,16 @@ set swapped 0
 foreach name [lsort -unique $drivers] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
     error "transition ECO: no instance $name"
   }
   set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    puts "transition ECO: $name is a $master, whose output the ECO cannot change"
+    continue
+  }
   if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
     puts "transition ECO: $name is a $master, which has no faster twin"
     continue
