@@ -50,6 +50,33 @@ foreach name [lsort -unique $drivers] {
 }
 puts "transition ECO: $swapped drivers swapped"
 
+# Hold ECO
+# The faster drivers take some hold slack, and the routed wires left a few misses at FF. A second
+# session lists the delay buffers on the capture clock of each miss, which go to SLVT as well.
+write_db $top_build/stages/10_slew_eco.odb
+set hold_list $top_build/stages/10_hold_swap.txt
+file delete $hold_list
+set ::env(HOLD_SWAP_ODB) $top_build/stages/10_slew_eco.odb
+set ::env(HOLD_SWAP_LIST) $hold_list
+exec openroad -no_init -no_splash -exit -threads 4 flow/zander_hist/hold_swap.tcl \
+  > $top_build/stages/10_hold_swap.log 2>@1
+set handle [open $hold_list]
+set delays [split [string trim [read $handle]] \n]
+close $handle
+foreach name $delays {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "hold ECO: no instance $name"
+  }
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin
+  if {![$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+    error "hold ECO: cannot swap $name to $twin"
+  }
+  puts "hold ECO: $name $master to $twin"
+}
+puts "hold ECO: [llength $delays] delay buffers swapped"
+
 # Filler
 # Plain fillers only, because decap cells placed after routing can come too close to the wires.
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -143,7 +143,7 @@ $(TOP_STAMPS)/hold: $(TOP_STAGES)/9_global_route.odb $(TOP_STAGES)/9_tree_guides
 	$(top_stamp)
 $(TOP_STAMPS)/detail_route: $(TOP_STAGES)/9_hold.odb flow/zander_hist/detail_route.tcl flow/zander_hist/route_abstract.tcl TOP_FORCE
 	$(top_stamp)
-$(TOP_STAMPS)/finish: $(TOP_STAGES)/10_detail_route.odb flow/zander_hist/finish.tcl flow/zander_hist/slew_eco.tcl $(TOP_COMMON) TOP_FORCE
+$(TOP_STAMPS)/finish: $(TOP_STAGES)/10_detail_route.odb flow/zander_hist/finish.tcl flow/zander_hist/slew_eco.tcl flow/zander_hist/hold_swap.tcl $(TOP_COMMON) TOP_FORCE
 	$(top_stamp)
 
 $(TOP_STAGES)/8_cts.odb: $(TOP_STAMPS)/cts
