@@ -189,7 +189,25 @@ if {$worst_slew > $maximum_slew} {
 }
 
 # Skew and insertion by clock
+# A channel's clock pin is no register: its registers follow about 225 ps later (flat timing of
+# run 17). At the top the pins are listed on their own, skew and insertion cover the top's own
+# registers, and flat timing judges both levels together.
 dict for {port port_sinks} $sinks {
+  set registers {}
+  set pins {}
+  foreach iterm $port_sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins [get_property [pin_of $iterm] arrival_max_rise]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $pins]} {
+    set pins [lsort -real $pins]
+    puts [format "%s: %d channel clock pins, arrival %.1f to %.1f ps" $port [llength $pins] \
+      [lindex $pins 0] [lindex $pins end]]
+  }
+  set port_sinks $registers
   if {![llength $port_sinks]} {
     lappend failures "no clock sinks on $port"
     continue

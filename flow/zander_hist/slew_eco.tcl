@@ -46,3 +46,26 @@ foreach pin $pins {
   }
 }
 close $handle
+
+# Setup misses
+# The cells of each path that misses setup at SS go to SLVT as well: run 18 missed by 4.0 ps on
+# the statistics select, whose chain of repeaters global route's electrical repair had lengthened.
+# The report goes to a file, and its data path lines give each cell with the pin it drives.
+set setup_file $top_build/stages/10_setup_eco.rpt
+report_checks -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1 \
+  -format full -digits 1 > $setup_file
+set handle [open $setup_file]
+set report [read $handle]
+close $handle
+set cells {}
+foreach line [split $report \n] {
+  if {[regexp {^\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)/(Y|QN|Q|CON|SN)\s+\((\S+_ASAP7_75t_L)\)\s*$} $line -> cell pin master]} {
+    dict set cells $cell $pin
+  }
+}
+set handle [open $::env(SLEW_ECO_LIST) a]
+dict for {cell pin} $cells {
+  puts $handle [list $cell $cell/$pin setup]
+}
+close $handle
+puts "setup ECO: [dict size $cells] cells on paths that miss setup"
