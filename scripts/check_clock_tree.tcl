@@ -162,6 +162,12 @@ if {$unrouted || $total == 0} {
 # Parasitics and constraints
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Parasitics go through a file, as in the flows' routed timing. Annotated straight from the
+# extraction, the top's registers read 306 ps where its routed timing puts them near 500 ps
+# (run 18).
+set spef [file rootname $::env(CLOCK_TREE_ODB)]_clock_check.spef
+write_spef $spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
