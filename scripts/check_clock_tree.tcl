@@ -202,7 +202,7 @@ dict for {port port_sinks} $sinks {
   set registers {}
   set pins {}
   foreach iterm $port_sinks {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] getName] eq "hist_channel"} {
       lappend pins [get_property [pin_of $iterm] arrival_max_rise]
     } else {
       lappend registers $iterm
