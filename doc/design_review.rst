@@ -260,7 +260,7 @@ Findings
      - guide check of the global route and hold stages, with its self-test
        on the tree routed without the run-time abstract; routed timing and
        clock check of the top
-     - Guide check passed in run 16's tree route, global route and hold stages (channel 0's spur 307.8 um guided for 303.8 um straight). Detailed routing of run 16 left shorts at four nets on channel 0's west edge, so the routed timing and clock check were not reached: open.
+     - Guide check passed in the tree route, global route and hold stages of runs 16 to 18. Run 18 routed: setup +14.4 ps at SS and hold +0.3 ps at FF in routed timing, and the sign-off ``clocks`` check passed; the top's clock check missed its trunk share (89.1%) and one clock transition (90.0 ps): open.
    * - S12
      - Found by the channel's sign-off after the bank pipe's guard: routing
        left two selector pins at 100.6 and 100.8 ps against the 100 ps
@@ -285,6 +285,31 @@ Findings
      - Proof over four pockets passed and self-test failed as expected.
        SymbiYosys is not installable from the distribution's packages, so
        CI does not run it.
+   * - S14
+     - Found by the top's detailed route and sign-off of run 18: an M2
+       wire end of ``applied[413]`` stands 0.013 um outside channel 0's
+       west edge, where the channel's abstract obstructs M1 to M6 over its
+       whole outline. The router's passes 8 to 64 did not move it, and the
+       sign-off ``routing`` check fails on it, while the kit's DRC on the
+       merged GDS passes.
+     - medium
+     - None yet. The channel's abstract could obstruct only its own metal
+       near the edges, or the edge pins' approach could be kept off M2.
+     - sign-off ``routing`` and ``drc`` checks of the top
+     - Open: one marker in run 18 (``signoff/pending``).
+   * - S15
+     - Found by the top's flat timing of run 18: the channels' registers
+       arrive about 225 ps after their clock pins in the hierarchy, while
+       the clock tree stage aims the top's register groups 169 ps after
+       each pin from the channel's view, and the routed tree put the
+       groups at 435 to 515 ps against channel registers up to 577 ps.
+     - high
+     - None yet. The aim point has to come from the channel's own routed
+       insertion at the top's pin slew, and the groups need a balance
+       after routing, with hold repair at FF for the paths out of the
+       channels.
+     - flat timing at SS and FF
+     - Open: skew 204.0 ps at SS (run 18).
 
 Review of the clock tree
 ------------------------
@@ -312,7 +337,7 @@ covers them:
      - medium
      - The aim point is 1.10 times the view's midpoint.
      - clock tree stage report; flat timing at SS
-     - Applied in run 16's clock tree stage; flat timing not reached in run 16: open.
+     - Applied, but flat timing of run 18 puts the channels' registers 225 ps after their pins, against the aim of 169 ps, so the top's groups sit early and the flat skew is 204.0 ps at SS: open.
    * - T2
      - The tree stage's insertion figures are estimates on placement
        parasitics without derates, so a budget that closes on them can
@@ -321,7 +346,7 @@ covers them:
      - The budget keeps 45 ps for routing and extraction, and flat timing
        at SS with the derates judges the result.
      - flat timing at SS of the routed top
-     - Flat timing not reached in run 16: open.
+     - Flat timing of run 18 at SS: latency 372.9 to 577.0 ps (met), skew 204.0 ps (missed): open.
    * - T3
      - A guide check at 1.5 times the straight distance passes a detour
        that adds tens of picoseconds on a two-pitch stage, and nothing
@@ -331,7 +356,7 @@ covers them:
        clock check's insertion, skew, slew and trunk share and flat timing
        judge the tree; no per-net routed length check runs.
      - guide check and its self-test; clock check of the routed top
-     - Guide check passed in run 16; its self-test failed as expected on run 16's tree routed without the run-time abstract (10 of 22 tree nets detour). The routed checks were not reached: open.
+     - Guide check passed in runs 16 to 18; its self-test failed as expected on run 16's tree routed without the run-time abstract (10 of 22 tree nets detour). Routed clock check of run 18: trunk share 89.1%, skew over the top's own registers 79.4 ps; flat skew 204.0 ps: open.
    * - T4
      - Hold of the 128 lane bits from the ingress repeaters into the
        channels was repaired only at the tree stage, on placement
@@ -340,7 +365,7 @@ covers them:
      - A hold stage at FF alone on global-route parasitics, with the cells
        it adds listed.
      - hold stage report; routed timing at FF; sign-off timing at FF
-     - Run 16: -16.8 ps at FF on the global route's guides before the stage, +1.9 ps after it, 114 cells. Routed timing not reached: open.
+     - Run 18: -16.8 ps at FF on the global route's guides before the stage, +0.5 ps after it, 146 cells; routed timing +0.3 ps at FF after the finish stage swapped four delay buffers; sign-off hold passed at every corner in both modes: closed.
    * - T5
      - The plan put the scan hop between channels at 12 um. It is about
        80 um from one channel's scan pins to the next one's, and in
@@ -350,7 +375,7 @@ covers them:
      - The plan gives the real hop. The flow constraints leave
        ``scan_en`` free, so the hold stage repairs shift paths too.
      - sign-off timing in ``shift`` at FF; scan shift simulation
-     - Not reached in run 16: open.
+     - Sign-off hold in ``shift`` at FF passed in run 18, and the scan shift simulation through all ten chains of its routed top: closed.
    * - T6
      - The north band hangs on channel 0's spur, so a path from the
        southern channels to the north band has about 49 ps of tree that it
@@ -358,7 +383,7 @@ covers them:
      - low
      - None beyond the budget; sign-off setup judges it.
      - sign-off timing at SS
-     - Not reached in run 16: open.
+     - Sign-off setup at SS passed in run 18: closed.
    * - T7
      - The top's clock gates hang on the quarter buffers, so their clock
        arrives well before the registers that drive their enables, which
@@ -367,7 +392,7 @@ covers them:
      - None beyond the budget; sign-off setup and the clock-gating checks
        judge it.
      - sign-off timing at SS
-     - Not reached in run 16: open.
+     - Sign-off setup and the clock-gating checks passed in run 18: closed.
    * - T8
      - A spur buffer drives the M6 spur along a plain channel to every
        register beside it, and its far end can pass the 50 ps clock
@@ -375,7 +400,7 @@ covers them:
      - medium
      - BUFx12f spur buffers, double spacing on the spur nets.
      - clock check of the routed top (clock slew)
-     - Not reached in run 16: open.
+     - Run 18's clock check: 90.0 ps at the snapshot clock gate's input (missed), while the sign-off ``clocks`` check passed: open.
    * - T9
      - The trunk share counts nets by name, so a trunk net the tree builder
        renamed would drop out of the count.
@@ -383,7 +408,7 @@ covers them:
      - The tree's own buffers and nets carry the ``core_`` names that the
        check and the guide check match.
      - clock check of the routed top (trunk share)
-     - Not reached in run 16: open.
+     - Run 18's clock check counted 251 trunk nets; the share is 89.1% against 90% (missed): open.
    * - T10
      - The trunk runs on M7 beside long signal wires; coupling can move a
        clock edge, and the tool chain has no crosstalk analysis.

@@ -70,8 +70,9 @@ the LEF of the release is the one to place against.
      - ``ts_valid``, ``ts_shot``, ``ts_dwell``, ``ts_seq``, ``ts_data``
        (one 16-bit lane per channel); ``scan_in[7:0]``
      - M4
-     - y = 71.3 to 569.4, lane c level with channel c; the scan inputs at
-       y = 636.3 to 636.9, beside the north band
+     - y = 71.3 to 569.4, lane c level with channel c; ``scan_in[j]`` at
+       y = 570.1 to 631.0, level with channel 0's own ``scan_in[j]`` pin
+       (run 17's floorplan log)
    * - East
      - ``res_valid``, ``res_data[63:0]``
      - M4
@@ -139,49 +140,40 @@ insertion. The clock driver at the pin must keep the transition within
 
    * - Clock
      - Corner
-     - Insertion, pin to mean register arrival (ps)
-     - Skew over the block's registers (ps)
+     - Mean arrival at the top's port registers (ps)
+     - Spread of the port registers about it (ps)
    * - ``core_clk``
      - SS
-     - |core_insertion_ss|
-     - |core_skew_ss|
+     - 440.7
+     - 39.6
    * - ``core_clk``
      - TT
-     - |core_insertion_tt|
-     - |core_skew_tt|
+     - 352.5
+     - 28.7
    * - ``core_clk``
      - FF
-     - |core_insertion_ff|
-     - |core_skew_ff|
+     - 300.8
+     - not reported
    * - ``HCLK``
      - SS
-     - |hclk_insertion_ss|
-     - |hclk_skew_ss|
+     - 200.7
+     - 25.9
    * - ``HCLK``
      - TT
-     - |hclk_insertion_tt|
-     - |hclk_skew_tt|
+     - 147.0
+     - 18.5
    * - ``HCLK``
      - FF
-     - |hclk_insertion_ff|
-     - |hclk_skew_ff|
-   * - All rows
-     - 
-     - **to be filled from the release run**
-     - **to be filled from the release run**
+     - 117.1
+     - not reported
 
-.. |core_insertion_ss| replace:: CORE_INSERTION_SS
-.. |core_insertion_tt| replace:: CORE_INSERTION_TT
-.. |core_insertion_ff| replace:: CORE_INSERTION_FF
-.. |core_skew_ss| replace:: CORE_SKEW_SS
-.. |core_skew_tt| replace:: CORE_SKEW_TT
-.. |core_skew_ff| replace:: CORE_SKEW_FF
-.. |hclk_insertion_ss| replace:: HCLK_INSERTION_SS
-.. |hclk_insertion_tt| replace:: HCLK_INSERTION_TT
-.. |hclk_insertion_ff| replace:: HCLK_INSERTION_FF
-.. |hclk_skew_ss| replace:: HCLK_SKEW_SS
-.. |hclk_skew_tt| replace:: HCLK_SKEW_TT
-.. |hclk_skew_ff| replace:: HCLK_SKEW_FF
+These are the sign-off run's figures for run 18 (``clocks`` check, ``func``
+mode). Over every register of both levels, flat timing of run 18 gives a
+``core_clk`` latency of 372.9 to 577.0 ps at SS and 260.9 to 376.5 ps at FF.
+That spread of 204.0 ps at SS is over the 100 ps skew limit and is the
+block's main open item: the channels' registers arrive about 225 ps after
+their pins, later than the top's own registers. The die sees only the port
+registers' arrival, which the table gives.
 
 The Liberty views of the block are written with propagated clocks, so
 their arcs already hold this insertion. A die-level timing run on them
@@ -314,14 +306,14 @@ Scan
 ----
 
 The block has ten scan chains, entered at ``scan_in[j]`` and left at
-``scan_out[j]``. The channel chains 0 to 7 enter on the west edge beside
-the north band, next to channel 0 where they start; chains 8 and 9 enter on
+``scan_out[j]``. The channel chains 0 to 7 enter on the west edge level
+with channel 0's scan pins, where they start; chains 8 and 9 enter on
 the south edge, and every chain leaves there. Chains 0 to 7 run through chain j of
 channels 0 to 7 in turn, starting with channel 0 at the north. Chain 8 runs
 through the top's own ``core_clk`` registers and chain 9 through its
 ``HCLK`` registers, so no chain mixes the two clocks. The lengths below
 were counted by the project's scan shift check through all ten chains on
-the routed top of run 13.
+the routed tops of runs 13 and 18.
 
 .. list-table::
    :header-rows: 1
@@ -421,33 +413,26 @@ die keeps what the two levels leave.
      - Static drop, VDD / VSS (%)
      - Share (%)
    * - ``hist_channel``, each
-     - |channel_power|
-     - |channel_current|
-     - |channel_drop|
+     - 35.35 (run 15)
+     - 50.5
+     - 0.644 / 0.373 (run 15)
      - 1.0
    * - ``zander_hist``, channels included
-     - |top_power|
-     - |top_current|
-     - |top_drop|
+     - 287.1 (run 18)
+     - 410
+     - 1.132 / 1.111 (run 18)
      - 1.5
    * - Left for the die
      - 
      - 
-     - |die_drop|
+     - 0.72 / 1.02
      - 2.5 minus both levels
-   * - All rows
-     - **to be filled from the release run**
-     - **to be filled from the release run**
-     - **to be filled from the release run**
-     - 
 
-.. |channel_power| replace:: CHANNEL_POWER_TT
-.. |channel_current| replace:: CHANNEL_CURRENT
-.. |channel_drop| replace:: CHANNEL_DROP
-.. |top_power| replace:: TOP_POWER_TT
-.. |top_current| replace:: TOP_CURRENT
-.. |top_drop| replace:: TOP_DROP
-.. |die_drop| replace:: DIE_DROP_SHARE
+The drops are the sign-off runs' worst figures. The top's lie at channel
+supply pins, so the sum of the two levels' worst figures is an upper bound.
+The project's drop-share check, which feeds the channel at its own pins and
+reads the top's drop at the channel pins, gives 1.050% on VDD and 0.769% on
+VSS summed (run 18).
 
 Power is taken on the bench's workload run at TT, the register file
 counted at 3 mW a macro.
@@ -573,19 +558,18 @@ Open items
 
    * - Item
      - State
-   * - Open items of the release run
-     - **to be filled from the release run**
+   * - Top sign-off
+     - Run 18 is SIGNOFF FAIL with 27 checks passed. Eight transitions
+       over 100 ps at SS (worst 122.9 ps) are open, and the routing check
+       fails on one M2 spacing to channel 0's abstract, which the kit's DRC
+       on the merged GDS does not see. Both stand in ``signoff/pending``.
+   * - Clock skew over both levels
+     - 204.0 ps at SS in flat timing against 100 ps (run 18).
+   * - Top clock check
+     - Trunk share on M6-M7 89.1% against 90%, and 90.0 ps of clock
+       transition at the statistics snapshot's clock gate (run 18).
    * - Supply pins in the abstract
-     - The top's abstract of run 13 gives VDD and VSS one shape each on
-       M7, M8 and M9, at the north-east corner, and obstructs M9 elsewhere.
-       The bump connection has to be taken from the GDS and this note until
-       the abstract carries the M9 straps.
+     - ``make views`` now gives the top's VDD and VSS every M9 strap as pin
+       shapes; no view has been written from run 18's database yet.
    * - Bump sites
      - Assumed, not yet confirmed by the die's bump map.
-   * - Channel inside the top
-     - The channel signed off in run 14 is not yet the one merged into the
-       top's GDS of run 13, which holds the channel of run 09.
-   * - Top sign-off
-     - Run 13 is SIGNOFF OPEN. It misses setup, hold at FF, port register
-       balance, data transitions (worst on channel 0's scan inputs) and the
-       VDD drop. Each miss stands in ``signoff/pending``.

@@ -398,6 +398,13 @@ vertical centre line, where the drop analysis joins the channel's M6 supply
 pins to the grid. At 5.4 um (run 13) the pairs took half of M7's tracks over
 the channels, which the signals and the clock trunk need.
 
+Below M7 the top's M5 and M6 straps and their vias to the cell rails stop
+0.54 um short of each channel. At the channels' placement halo of 1.08 um
+they stopped exactly on the rail of the first row beside a channel, which
+then had no via and drew its current along M1 and M2 from the columns. That
+row above channel 0 held the top's worst drop in run 13 (1.85% on VDD at a
+north band clock buffer).
+
 Resets
 ------
 

@@ -178,3 +178,25 @@ standard-cell area without taps and fill.
      - 0 (4 edge cells listed)
      - 4 router markers at channel 0's west edge
      -
+   * - `17 <17_top_edge_keepouts.rst>`_
+     - ``07a41dd``
+     - top, scan inputs beside channel 0's scan pins, edge keep-outs
+     - detailed route, 1 marker; finish and sign-off by hand in its own
+       folder
+     - +20.9
+     - 0
+     - -5.0
+     - 0
+     - 1 marker against an edge keep-out
+     -
+   * - `18 <17_top_edge_keepouts.rst>`_
+     - ``e9238af``
+     - top, grid halo 0.54 um, repair 25 ps under the slew limit, finish
+       ECO swaps
+     - sign-off, SIGNOFF FAIL (routing; electrical open)
+     - +14.4
+     - 0
+     - +0.3
+     - 0
+     - 1 marker, an M2 spacing to channel 0's abstract; sign-off DRC passed
+     - 3,052.6
