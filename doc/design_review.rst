@@ -293,8 +293,11 @@ Findings
        sign-off ``routing`` check fails on it, while the kit's DRC on the
        merged GDS passes.
      - medium
-     - None yet. The channel's abstract could obstruct only its own metal
-       near the edges, or the edge pins' approach could be kept off M2.
+     - None yet. The net runs up channel 0's edge on M3, 0.018 um from
+       it, from 620.7 to 634.7 um, and its M2 to M3 via's enclosure reaches
+       to 0.013 um. A thin routing blockage on M2 and M3 along the outside
+       of each channel edge would keep such runs off it, since the edge
+       pins are on M4.
      - sign-off ``routing`` and ``drc`` checks of the top
      - Open: one marker in run 18 (``signoff/pending``).
    * - S15
