@@ -366,6 +366,15 @@ grade's late cell derate, which its view leaves out.
      - 100
      - about 82
 
+Routed and extracted, the tree of run 18 came out differently. The channel
+pins arrive at 302.6 to 322.6 ps at SS, 35 to 50 ps over the estimate, and
+the channels' registers follow about 225 ps later on average in flat timing,
+where the aim above took 168.9 ps (1.10 times the view's midpoint). The top's
+groups came out at 435.2 to 514.6 ps. Flat insertion (372.9 to 577.0 ps) met
+its budget, but the flat skew was 204.0 ps. The aim point has to come from the
+channel's routed insertion at the top's pin slew, and the groups need a
+balance after routing.
+
 The top's own registers that talk to channels (ingress repeaters, rate
 copies, collector stages) are balanced to the channels' mean register
 arrival, taken from the channel's timing model, rather than to the
