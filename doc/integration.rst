@@ -568,8 +568,11 @@ Open items
    * - Top clock check
      - Trunk share on M6-M7 89.1% against 90%, and 90.0 ps of clock
        transition at the statistics snapshot's clock gate (run 18).
-   * - Supply pins in the abstract
-     - ``make views`` now gives the top's VDD and VSS every M9 strap as pin
-       shapes; no view has been written from run 18's database yet.
+   * - Views
+     - ``make views`` wrote 32 files from the databases of runs 15 and 18
+       (manifest excerpt in ``runs/18_views_manifest.tsv``). The top's
+       abstract gives VDD and VSS each of their 27 M9 straps as pin shapes.
+       The manifest names the top's run as SIGNOFF FAIL, so these views
+       are for trial integration only.
    * - Bump sites
      - Assumed, not yet confirmed by the die's bump map.

@@ -72,7 +72,7 @@ not.
        when the top's grid changed
 
 The top's open items are listed in ``signoff/pending`` and in the README.
-No views have been written from these databases for hand-off, since the
-top is not signed off. ``make views`` with ``VIEWS_PROVISIONAL=1`` writes a
-provisional package whose manifest marks every file of the top as not
-judged.
+``make views`` wrote the hand-off files from the databases of runs 15 and
+18 (an excerpt of the manifest is in ``runs/18_views_manifest.tsv``). Its
+manifest names the top's sign-off run as SIGNOFF FAIL, so the package is for
+trial integration, not a release.
