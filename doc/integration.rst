@@ -559,10 +559,12 @@ Open items
    * - Item
      - State
    * - Top sign-off
-     - Run 18 is SIGNOFF FAIL with 27 checks passed. Eight transitions
+     - Run 18 is SIGNOFF OPEN with 28 checks passed. Eight transitions
        over 100 ps at SS (worst 122.9 ps) are open, and the routing check
        fails on one M2 spacing to channel 0's abstract, which the kit's DRC
        on the merged GDS does not see. Both stand in ``signoff/pending``.
+       The views were written against the first sign-off run of run 18,
+       which was SIGNOFF FAIL before the routing row was added.
    * - Clock skew over both levels
      - 204.0 ps at SS in flat timing against 100 ps (run 18).
    * - Top clock check

@@ -145,9 +145,9 @@ through; the kit's DRC on the merged GDS passed, so it is a spacing to the
 channel's abstract, which obstructs M1 to M6 over the whole outline, and not
 to the channel's metal. It had no pending row, hence FAIL; the row is now in
 ``signoff/pending``. A second sign-off run of the same databases with that
-row (``--out build/signoff/zander_hist_rerun``) gave the same results,
-routing and electrical OPEN, for every check it had finished when this
-record was written; its DRC was still running.
+row (``--out build/signoff/zander_hist_rerun``) ended ``SIGNOFF OPEN
+zander_hist (not signed off): 28 passed; open: routing, electrical``, with
+the record check passing against ``runs/signoff.csv``.
 
 The top's clock check (``make zander_hist-clock-check``, parasitics read
 from a SPEF file since commit ``b61a904``) gave a trunk share of 89.1% on
