@@ -85,9 +85,15 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # Parasitics, the kit's one set of extraction rules
+# They go through a SPEF file: read straight from extract_parasitics in the same session, the
+# channel's view put its registers' clock 28 to 37 ps and its clock-to-output up to 93 ps early
+# against a view written from the same extraction read back from SPEF (channel of run 15).
 source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef_file $work/${level}_view_[string tolower $corner].spef
+write_spef $spef_file
+read_spef $spef_file
 
 # Timing view
 set lib_name ${level}_[string tolower $corner]

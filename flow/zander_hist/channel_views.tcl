@@ -71,9 +71,17 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# The extraction goes through a SPEF file: read straight from extract_parasitics in the same
+# session, the slow view put the channel's register clock 28 to 37 ps early (130 to 177 ps after
+# its pin, against 158 to 215 ps read back from SPEF) and its clock-to-output up to 93 ps early
+# (channel of run 15), so the top aimed its registers at a channel arrival 36 ps too early and
+# flat timing found the paths out of a channel 114 ps worse than the views (run 18).
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file $views_dir/hist_channel_[string tolower $corner].spef
+  write_spef $spef_file
+  read_spef $spef_file
 } elseif {$placed} {
   estimate_parasitics -placement
 }

@@ -148,6 +148,13 @@ foreach half_gap [list [expr {$middle - 2}] [expr {$middle + 2}]] {
   }
 }
 
+# North band spur
+# The north band's groups and clock gates hang on a spur of their own in the band's first rows,
+# fed by channel 0's quarter buffer. On channel 0's spur they shared one net with both of
+# channel 0's columns, and the delay buffers at its far end saw 110 to 112 ps of transition
+# after routing (run 18 finish stage).
+set north_spur_net [add_buffer core_spur_north BUFx12f_ASAP7_75t_L $spur_x [gap_above 0] [dict get $quarter_nets 0]]
+
 # Register groups
 # Every core_clk register and clock gate joins a group with a root buffer of its own: the west or
 # east column beside one channel, fed over an M6 spur in the plain channel above it, the north
@@ -205,7 +212,7 @@ foreach iterm $core_sinks {
     set target output
   } elseif {$y > $north_edge} {
     set group north
-    set feed [dict get $spur_nets 0]
+    set feed $north_spur_net
     set target 0
   } else {
     set index [nearest_channel $y]
@@ -387,7 +394,9 @@ proc group_target {info} {
 }
 
 # Each group short of its target gets a chain of BUFx2 ahead of its root. A first guess of the
-# buffer's delay is corrected by what the previous round gained. A chain stops at 28 buffers
+# buffer's delay is corrected by what the previous round gained. The count is rounded to the
+# nearest, so a group ends within half a buffer of its target; rounded down, groups ended up to
+# 24 ps short of it (run 18's clock tree stage). A chain stops at 28 buffers
 # (about 500 ps), because a view of a channel without a clock tree has an unbuffered clock pin,
 # which puts nanoseconds on the pin's arrival and would grow the chains without bound.
 set step 25.0
@@ -408,7 +417,7 @@ foreach round {1 2 3} {
     }
     set short [expr {[group_target $info] - $arrival}]
     set chain [expr {[dict exists $info chain] ? [dict get $info chain] : 0}]
-    set buffers [expr {min($longest_chain - $chain, max(0, int(floor($short / $step))))}]
+    set buffers [expr {min($longest_chain - $chain, max(0, int(round($short / $step))))}]
     dict set groups $group arrival $arrival
     dict set groups $group added $buffers
     dict set groups $group chain [expr {$chain + $buffers}]

@@ -10,20 +10,18 @@ set reports $top_build/reports
 file mkdir $reports
 
 set_routing_layers -signal M2-M7 -clock M6-M7
-set keepouts [channel_edge_keepouts]
+set keepouts [concat [channel_edge_keepouts] [channel_edge_low_keepouts]]
 detailed_route -output_drc $reports/10_route_drc.rpt -output_maze $reports/10_route_maze.log \
   -drc_report_iter_step 10 -verbose 1
 
 # Markers
-# The router writes one block of lines per marker: its rule, its sources and its box. Two kinds
-# are listed but do not stop the stage, and the sign-off DRC judges the merged GDS for both:
-# - a marker between one net and the edge keep-outs alone, because the keep-outs are routing
-#   blockages that are gone from the database, so nothing in the layout stands there;
-# - a spacing marker between one net and a channel, because the channel's abstract obstructs
-#   every layer up to M6 over its whole outline, wider than its own metal (run 18 ended on an M2
-#   wire end 0.013 um outside channel 0's west edge, with the router's passes 8 to 64 unable to
-#   move it).
-# A short, or any other marker, keeps a database beside the stage to look at, never as the stage.
+# The router writes one block of lines per marker: its rule, its sources and its box. A marker
+# between one net and the edge keep-outs alone is listed but does not stop the stage, because
+# the keep-outs are routing blockages that are gone from the database, so nothing in the layout
+# stands there, and the sign-off DRC judges the merged GDS. A spacing marker between a net and a
+# channel's abstract is listed apart and stops the stage like any other: the sign-off routing
+# check reads it too (run 18 ended on one, an M2 wire end 0.013 um outside channel 0's west edge).
+# A stage that stops keeps a database beside it to look at, never as the stage.
 set markers 0
 set keepout_markers 0
 set abstract_markers 0
@@ -44,6 +42,7 @@ foreach line [split [read $handle] \n] {
     puts "detailed route: $rule against the edge keep-outs alone, $sources"
   } elseif {$nets == 1 && $channels == 1 && $others == 1 && [string match "*Spacing*" $rule]} {
     incr abstract_markers
+    incr markers
     puts "detailed route: $rule against a channel's abstract, $sources"
   } else {
     incr markers

@@ -22,8 +22,9 @@ estimate_parasitics -global_routing
 
 # Electrical repair on the routed wires
 # Extracted after detailed routing, transitions came out about 15% over this stage's estimate:
-# 238 pins over 100 ps against 9 here (run 17). Repair aims at 75 ps for that reason.
-repair_design -slew_margin 25
+# 238 pins over 100 ps against 9 here (run 17). Aimed at 75 ps, a few long nets still ended at
+# 104 to 135 ps after routing (run 18: 17 pins over 95 ps), so repair aims at 60 ps.
+repair_design -slew_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_design.rpt -allow_congestion
@@ -41,7 +42,7 @@ global_route -end_incremental -congestion_report_file $reports/9_congestion_repa
 # Setup repair takes out buffers where that gains time, and left up to 224 ps of transition
 # behind (trial of run 16), so the electrical repair runs once more.
 estimate_parasitics -global_routing
-repair_design -slew_margin 25
+repair_design -slew_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_design_2.rpt -allow_congestion

@@ -98,6 +98,43 @@ proc channel_edge_keepouts {} {
   return $keepouts
 }
 
+# Low keep-outs outside the channel edges
+# A channel's abstract obstructs M1 to M6 over its whole outline. Detailed routing ran a top net
+# on M3 0.018 um outside channel 0's west edge and ended on an M2 spacing between its via's
+# enclosure and the channel (run 18), which the sign-off routing check reads too. For detailed
+# routing only, M2 and M3 are kept out of a strip 0.3 um wide outside each of a channel's four
+# edges. The strips lie in the channel's placement halo (1.08 um), so no cell pin stands under
+# them, and the channel's pins are on M4, so no net needs M2 or M3 there. A spacing marker
+# against a strip leaves the wire at least 0.28 um from the channel once the strip is gone. The
+# caller destroys the list.
+proc channel_edge_low_keepouts {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set width [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    foreach name {M2 M3} {
+      set layer [$tech findLayer $name]
+      lappend keepouts [odb::dbObstruction_create $block $layer [expr {$x1 - $width}] [expr {$y1 - $width}] $x1 [expr {$y2 + $width}]]
+      lappend keepouts [odb::dbObstruction_create $block $layer $x2 [expr {$y1 - $width}] [expr {$x2 + $width}] [expr {$y2 + $width}]]
+      lappend keepouts [odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $width}] $x2 $y1]
+      lappend keepouts [odb::dbObstruction_create $block $layer $x1 $y2 $x2 [expr {$y2 + $width}]]
+    }
+  }
+  if {[llength $keepouts] != 64} {
+    error "expected 64 low channel edge keep-outs, made [llength $keepouts]"
+  }
+  return $keepouts
+}
+
 proc restore_channel_abstract {} {
   global route_state
   lassign $route_state channel_master route_master obstructions
