@@ -149,11 +149,13 @@ foreach half_gap [list [expr {$middle - 2}] [expr {$middle + 2}]] {
 }
 
 # North band spur
-# The north band's groups and clock gates hang on a spur of their own in the band's first rows,
-# fed by channel 0's quarter buffer. On channel 0's spur they shared one net with both of
-# channel 0's columns, and the delay buffers at its far end saw 110 to 112 ps of transition
-# after routing (run 18 finish stage).
-set north_spur_net [add_buffer core_spur_north BUFx12f_ASAP7_75t_L $spur_x [gap_above 0] [dict get $quarter_nets 0]]
+# The north band's groups and clock gates hang on a spur of their own, fed by channel 0's
+# quarter buffer and standing beside channel 0's spur in the plain channel below channel 0. On
+# channel 0's spur they shared one net with both of channel 0's columns, and the delay buffers at
+# its far end saw 110 to 112 ps of transition after routing (run 18 finish stage). Standing in
+# the band's first rows, the spur stretched the quarter net across channel 0, and its own input
+# saw 117 ps of transition on the placement estimate (first clock tree stage of run 19).
+set north_spur_net [add_buffer core_spur_north BUFx12f_ASAP7_75t_L [expr {$spur_x + 8.0}] [gap_above 1] [dict get $quarter_nets 0]]
 
 # Register groups
 # Every core_clk register and clock gate joins a group with a root buffer of its own: the west or
@@ -394,12 +396,17 @@ proc group_target {info} {
 }
 
 # Each group short of its target gets a chain of BUFx2 ahead of its root. A first guess of the
-# buffer's delay is corrected by what the previous round gained. The count is rounded to the
-# nearest, so a group ends within half a buffer of its target; rounded down, groups ended up to
-# 24 ps short of it (run 18's clock tree stage). A chain stops at 28 buffers
+# buffer's delay is corrected by what the previous round gained. On the placement estimate the
+# groups are aimed 20 ps short of their target and the count is rounded down: the estimate puts
+# the tree's nets later than global routes do (prototype of run 20: channel pins 14 to 41 ps,
+# groups up to 53 ps),
+# and a chain can only be lengthened, so the balance on global routes below finishes the job.
+# Rounded to the nearest and aimed at the target, groups ended up to 46 ps past it (first clock
+# tree stage of run 19). A chain stops at 28 buffers
 # (about 500 ps), because a view of a channel without a clock tree has an unbuffered clock pin,
 # which puts nanoseconds on the pin's arrival and would grow the chains without bound.
 set step 25.0
+set placement_lead 20.0
 set longest_chain 28
 foreach round {1 2 3} {
   estimate_parasitics -placement
@@ -417,7 +424,7 @@ foreach round {1 2 3} {
     }
     set short [expr {[group_target $info] - $arrival}]
     set chain [expr {[dict exists $info chain] ? [dict get $info chain] : 0}]
-    set buffers [expr {min($longest_chain - $chain, max(0, int(round($short / $step))))}]
+    set buffers [expr {min($longest_chain - $chain, max(0, int(floor(($short - $placement_lead) / $step))))}]
     dict set groups $group arrival $arrival
     dict set groups $group added $buffers
     dict set groups $group chain [expr {$chain + $buffers}]
@@ -445,6 +452,187 @@ dict for {group info} $groups {
 foreach index [dict keys $channels] {
   puts [format "channel %d clock pin arrival %6.1f ps" $index [pin_arrival $index]]
 }
+
+# Balance on global routes
+# The placement estimate misjudges the tree's long M6 and M7 nets. On run 18's global routes the
+# even channels' clock pins came 29 ps before the odd ones, which the estimate had balanced within
+# 8 ps, and the top's register groups spread from 291 to 450 ps. After detailed routing the same
+# registers' arrivals followed the global routes' within 10.5 ps (standard deviation over 1,992
+# registers; all later by 62 ps on average, the channel pins by 61 to 67 ps), and flat timing
+# found 204 ps of skew. So the balance is done again on global routes of the clock network alone,
+# with the channels on their routing abstract and the layers of the routing stages: first the
+# channel pins, then the groups, twice, each step on fresh routes.
+source flow/zander_hist/route_abstract.tcl
+set channel_insts {}
+dict for {index channel} $channels {
+  dict set channel_insts $index [[lindex $channel 0] getInst]
+}
+use_routing_abstract {SS FF}
+dict for {index inst} $channel_insts {
+  dict set channels $index [lreplace [dict get $channels $index] 0 0 [$inst findITerm core_clk]]
+}
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Every net of core_clk's network, from the port through buffers and clock gates to the registers
+proc clock_network_nets {} {
+  global block
+  set nets {}
+  set queue [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master] || ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The top's own tree nets (clknet_core_*) take a wide rule for detailed routing (hold stage), and
+# the estimate reads it: without it, global routes of the bare clock network put the channel pins
+# 346 to 367 ps after the clock port (prototype of run 20's clock tree stage), against 241 to 270
+# ps on run 18's routed guides with the rule and 308 to 332 ps after detailed routing. The rule is
+# on only while the estimate runs, since the global router stops on it (GRT-0228), and it is taken
+# off before the database is written; the hold stage puts the same rule on for detailed routing.
+create_ndr -name core_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
+set estimate_rule [$block findNonDefaultRule core_trunk]
+
+proc estimate_clock_network {} {
+  global block estimate_rule
+  set ruled {}
+  foreach net [$block getNets] {
+    if {[string match clknet_core_* [$net getName]]} {
+      $net setNonDefaultRule $estimate_rule
+      lappend ruled $net
+    }
+  }
+  estimate_parasitics -global_routing
+  foreach net $ruled {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The first route takes the whole network; after each change, an incremental route takes the
+# nets that changed. A second full route in the same session stopped the session. The new delay
+# buffers are legalized only after the last route, at most about a micron from where they stand.
+proc route_clock_network {} {
+  set nets [clock_network_nets]
+  foreach net $nets {
+    grt::add_net_to_route $net
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  foreach index [dict keys $::channels] {
+    puts [format "global route without the rule: channel %d clock pin arrival %6.1f ps" $index [pin_arrival $index]]
+  }
+  estimate_clock_network
+  puts "clock network routed: [llength $nets] nets"
+}
+
+proc reroute_clock_network {} {
+  global_route -end_incremental -allow_congestion
+  estimate_clock_network
+}
+
+proc report_balance {label} {
+  global groups channels
+  dict for {group info} $groups {
+    set registers [group_registers [dict get $info root]]
+    if {[llength $registers]} {
+      puts [format "%s: clock group %-10s %4d registers, arrival %6.1f ps, target %6.1f ps" $label $group \
+        [llength $registers] [mean_arrival $registers] [group_target $info]]
+    }
+  }
+  foreach index [dict keys $channels] {
+    puts [format "%s: channel %d clock pin arrival %6.1f ps" $label $index [pin_arrival $index]]
+  }
+}
+
+# Channel pins, BUFx4 as on the placement estimate
+route_clock_network
+report_balance "global route 0"
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set latest 0.0
+foreach index [dict keys $channels] {
+  set latest [expr {max($latest, [pin_arrival $index])}]
+}
+set pin_delays 0
+global_route -start_incremental
+foreach index [dict keys $channels] {
+  set buffers [expr {int(round(($latest - [pin_arrival $index]) / 20.0))}]
+  for {set k 0} {$k < $buffers} {incr k} {
+    insert_delay [lindex [dict get $channels $index] 0]
+    incr pin_delays
+  }
+}
+puts "global route balance: $pin_delays delay buffers ahead of channel pins"
+
+# Groups, BUFx2; a group already past its target is left as it is
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+foreach round {1 2} {
+  reroute_clock_network
+  if {$round == 1} {
+    report_balance "global route 1"
+  }
+  set gained 0.0
+  set added 0
+  set new 0
+  dict for {group info} $groups {
+    set registers [group_registers [dict get $info root]]
+    if {![llength $registers]} {
+      continue
+    }
+    set arrival [mean_arrival $registers]
+    if {$round == 2 && [dict get $info added]} {
+      set gained [expr {$gained + $arrival - [dict get $info arrival]}]
+      incr added [dict get $info added]
+    }
+    dict set groups $group arrival $arrival
+    dict set groups $group added 0
+  }
+  if {$added} {
+    set step [expr {max(5.0, $gained / $added)}]
+  }
+  global_route -start_incremental
+  dict for {group info} $groups {
+    set registers [group_registers [dict get $info root]]
+    if {![llength $registers]} {
+      continue
+    }
+    set short [expr {[group_target $info] - [dict get $info arrival]}]
+    set chain [expr {[dict exists $info chain] ? [dict get $info chain] : 0}]
+    set buffers [expr {min($longest_chain - $chain, max(0, int(round($short / $step))))}]
+    dict set groups $group added $buffers
+    dict set groups $group chain [expr {$chain + $buffers}]
+    set input [lindex [root_pins [dict get $info root]] 0]
+    for {set k 0} {$k < $buffers} {incr k} {
+      insert_delay $input
+    }
+    incr new $buffers
+  }
+  puts [format "global route balance round %d: %d delay buffers added, %.1f ps a buffer" $round $new $step]
+}
+reroute_clock_network
+report_balance "global route"
+restore_channel_abstract
+# The routing stages route every net afresh, so these guides are not kept.
+foreach net [clock_network_nets] {
+  $net clearGuides
+}
+# The new delay buffers stand at their loads' places until now: legalized inside an incremental
+# route, a moved cell whose nets were not routed stopped the session (GRT addDirtyNet).
+detailed_placement
 
 # Constraints on the built tree
 # The port budgets count from the registers' mean clock arrival once the tree exists.

@@ -60,9 +60,13 @@ check_tree_routes clknet_core_*
 # with the wide-metal spacing of 0.072 um. The rule goes on only now, for detailed routing: with
 # a wide rule on, the global router stopped on a runaway edge usage at the spine (GRT-0228), and
 # a guide one routing cell wide has room for the wide wire.
-create_ndr -name core_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
+# The clock tree stage made the rule for its estimates on global routes and left it on no net.
 set block [ord::get_db_block]
 set trunk_rule [$block findNonDefaultRule core_trunk]
+if {$trunk_rule eq "NULL"} {
+  create_ndr -name core_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
+  set trunk_rule [$block findNonDefaultRule core_trunk]
+}
 set ruled 0
 foreach net [$block getNets] {
   if {[string match clknet_core_* [$net getName]]} {
