@@ -293,11 +293,14 @@ Findings
        sign-off ``routing`` check fails on it, while the kit's DRC on the
        merged GDS passes.
      - medium
-     - None yet. The net runs up channel 0's edge on M3, 0.018 um from
-       it, from 620.7 to 634.7 um, and its M2 to M3 via's enclosure reaches
-       to 0.013 um. A thin routing blockage on M2 and M3 along the outside
-       of each channel edge would keep such runs off it, since the edge
-       pins are on M4.
+     - The net ran up channel 0's edge on M3, 0.018 um from it, from
+       620.7 to 634.7 um, and its M2 to M3 via's enclosure reached to
+       0.013 um. Detailed routing now keeps M2 and M3 out of a strip 0.3 um
+       wide outside each of a channel's four edges (64 routing blockages,
+       gone before the database is written). The strips lie in the
+       channels' 1.08 um placement halo, and the edge pins are on M4. A
+       spacing marker against a channel's abstract now stops the stage
+       like any other marker.
      - sign-off ``routing`` and ``drc`` checks of the top
      - Open: one marker in run 18 (``signoff/pending``).
    * - S15
@@ -307,10 +310,20 @@ Findings
        each pin from the channel's view, and the routed tree put the
        groups at 435 to 515 ps against channel registers up to 577 ps.
      - high
-     - None yet. The aim point has to come from the channel's own routed
-       insertion at the top's pin slew, and the groups need a balance
-       after routing, with hold repair at FF for the paths out of the
-       channels.
+     - Two causes. (1) The channel's timing views were written from
+       parasitics that extract_parasitics handed straight to the timer in
+       the same session, which put the channel's register clock 28 to 37
+       ps early and its clock-to-output up to 93 ps early against the same
+       extraction read back from SPEF; the views now go through a SPEF
+       file, and the aim point rose from 169 to 205 ps. (2) The clock tree
+       stage balanced on the placement estimate, which misjudged the long
+       tree nets: on run 18's global routes the even channels' pins came
+       29 ps before the odd ones. The stage now balances the channel pins
+       and the groups again on global routes of the clock network alone,
+       with the trunk's wide rule in the estimate (run 18: registers after
+       detailed routing followed those arrivals within 10.5 ps, standard
+       deviation). Hold at FF is repaired after global routing as
+       before.
      - flat timing at SS and FF
      - Open: skew 204.0 ps at SS (run 18).
 

@@ -3,12 +3,15 @@
 source flow/zander_hist/libraries.tcl
 set_thread_count 4
 
-read_db $top_build/stages/10_detail_route.odb
+read_db $top_build/stages/10_route_eco.odb
 
 # Transition ECO
 # A session of its own extracts the routed wires and lists the driver of every pin over 95 ps at
 # SS, and each goes from LVT to its SLVT twin, which has the same layout, so no wire moves.
-# Pins that the twin does not bring under the limit stay in the final timing report.
+# Pins that the twin does not bring under the limit stay in the final timing report. After the
+# routing ECO stage's repeaters, this list holds the pins that it left, and the cells of paths
+# that miss setup.
+set ::env(SLEW_ECO_ODB) $top_build/stages/10_route_eco.odb
 set eco_list $top_build/stages/10_slew_eco.txt
 file delete $eco_list
 set ::env(SLEW_ECO_LIST) $eco_list

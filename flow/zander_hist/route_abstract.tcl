@@ -167,3 +167,45 @@ proc open_routing_stage {odb corner} {
   set reports $top_build/reports
   file mkdir $reports
 }
+
+# Detailed route markers
+# The router writes one block of lines per marker: its rule, its sources and its box. A marker
+# between one net and the edge keep-outs alone is listed but not counted, because the keep-outs
+# are routing blockages that are gone from the database, so nothing in the layout stands there,
+# and the sign-off DRC judges the merged GDS. A spacing marker between a net and a channel's
+# abstract is listed apart and counted like any other: the sign-off routing check reads it too
+# (run 18 ended on one, an M2 wire end 0.013 um outside channel 0's west edge). A missing report
+# is an error. The caller stops on a nonzero count and keeps a database beside the stage to look
+# at, never as the stage.
+proc count_route_markers {report} {
+  set markers 0
+  set keepout_markers 0
+  set abstract_markers 0
+  set handle [open $report]
+  set rule ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^violation type:\s*(.*)$} $line -> rule]} {
+      continue
+    }
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    set nets [regexp -all {\mnet:} $sources]
+    set others [regexp -all {\minst:|\mpin:|\mbterm:} $sources]
+    set channels [regexp -all {\minst:gen_channel\\\[\d\\\]\.u_channel\M} $sources]
+    if {$nets == 1 && !$others && [string match *obstruction:* $sources]} {
+      incr keepout_markers
+      puts "detailed route: $rule against the edge keep-outs alone, $sources"
+    } elseif {$nets == 1 && $channels == 1 && $others == 1 && [string match "*Spacing*" $rule]} {
+      incr abstract_markers
+      incr markers
+      puts "detailed route: $rule against a channel's abstract, $sources"
+    } else {
+      incr markers
+    }
+  }
+  close $handle
+  puts "detailed route: $markers markers, $keepout_markers against the edge keep-outs alone,\
+    $abstract_markers spacings to a channel's abstract"
+  return $markers
+}

@@ -9,10 +9,17 @@
 source flow/zander_hist/libraries.tcl
 set_thread_count 4
 
-read_db $top_build/stages/10_detail_route.odb
+# The routing ECO stage names its own database, SPEF and report; the finish stage takes these.
+proc eco_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+read_db [eco_setting SLEW_ECO_ODB $top_build/stages/10_detail_route.odb]
 read_corner SS
 
-set spef $top_build/stages/10_slew_eco.spef
+set spef [eco_setting SLEW_ECO_SPEF $top_build/stages/10_slew_eco.spef]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
@@ -24,7 +31,7 @@ set limit $::env(SLEW_ECO_LIMIT)
 set_max_transition $limit [current_design]
 
 # The report goes to a file, since the command prints it and returns nothing.
-set report_file $top_build/stages/10_slew_eco.rpt
+set report_file [eco_setting SLEW_ECO_REPORT $top_build/stages/10_slew_eco.rpt]
 report_check_types -max_slew -violators > $report_file
 set handle [open $report_file]
 set report [read $handle]
