@@ -375,6 +375,22 @@ its budget, but the flat skew was 204.0 ps. The aim point has to come from the
 channel's routed insertion at the top's pin slew, and the groups need a
 balance after routing.
 
+Two causes were found and fixed for run 20 (review case S15). The
+channel's views had been written from parasitics that the extractor handed
+straight to the timer in the same session; read back from a SPEF file, the
+same extraction moves the view's register clock from 129.8 to 177.3 ps to
+157.5 to 214.8 ps, and its clock-to-output up to 93 ps later. The aim point
+is now 204.8 ps (1.10 times the new midpoint). And the clock tree stage now
+balances the channel pins and the groups a second time on global routes
+of the clock network alone, with the trunk's wide rule in the estimate:
+on run 18 the registers' arrivals after detailed routing followed those of
+its global routes within 10.5 ps (standard deviation), while the placement
+estimate had put the even channels' pins 29 ps away from where the global
+routes put them. On the global routes of the hold stage of run 20's
+placement, the channel pins arrive at 270.3 to 283.4 ps and the top's
+registers at 460.9 to 508.5 ps, against channel registers at about 443 to
+519 ps (pin plus 1.10 times the view's 157.5 to 214.8 ps).
+
 The top's own registers that talk to channels (ingress repeaters, rate
 copies, collector stages) are balanced to the channels' mean register
 arrival, taken from the channel's timing model, rather than to the

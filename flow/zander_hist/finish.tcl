@@ -4,6 +4,9 @@ source flow/zander_hist/libraries.tcl
 set_thread_count 4
 
 read_db $top_build/stages/10_route_eco.odb
+set handle [open $top_build/stages/10_route_eco.status]
+puts "routing ECO: [string trim [read $handle]]"
+close $handle
 
 # Transition ECO
 # A session of its own extracts the routed wires and lists the driver of every pin over 95 ps at

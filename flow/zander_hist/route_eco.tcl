@@ -38,6 +38,9 @@ read_db $top_build/stages/10_detail_route.odb
 set block [ord::get_db_block]
 if {!$listed} {
   puts "route ECO: no pin over $limit ps, database unchanged"
+  set handle [open $top_build/stages/10_route_eco.status w]
+  puts $handle "not needed: no pin over $limit ps"
+  close $handle
   write_db $top_build/stages/10_route_eco.odb
   exit
 }
@@ -124,15 +127,31 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 restore_channel_abstract
 
 # Detailed route of the changed nets, with the keep-outs of the detailed route stage
+# The router passes over the whole top again, keeping the existing wires where they stand. Its
+# passes are capped at 16 (about half an hour on the top): on run 18's database, routed before
+# the M2 and M3 edge keep-outs existed, the wires along the channel edges stood in the new
+# keep-outs and left 658 markers after 7 passes.
 set keepouts [concat [channel_edge_keepouts] [channel_edge_low_keepouts]]
-detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1 -droute_end_iter 16
 set markers [count_route_markers $reports/10_route_eco_drc.rpt]
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
+
+# A routing ECO that leaves markers is not used: its database is kept beside the stage to look
+# at, and the detailed route stage's database goes on unchanged, so that the transitions it was
+# to repair stay in the finish stage's report and in sign-off. The stage says so in its status.
+set status_file $top_build/stages/10_route_eco.status
+set handle [open $status_file w]
 if {$markers} {
   write_db $top_build/stages/10_route_eco.markers.odb
-  error "route ECO left $markers markers, see $reports/10_route_eco_drc.rpt"
+  puts $handle "not used: $markers markers after the routing ECO, see $reports/10_route_eco_drc.rpt"
+  close $handle
+  puts "route ECO: NOT USED, $markers markers; the detailed route database goes on unchanged"
+  file copy -force $top_build/stages/10_detail_route.odb $top_build/stages/10_route_eco.odb
+  exit
 }
+puts $handle "used: $listed pins over $limit ps, [dict size $changed] nets routed again, no marker"
+close $handle
 global_connect
 write_db $top_build/stages/10_route_eco.odb
