@@ -19,9 +19,16 @@ set markers [count_route_markers $reports/10_route_drc.rpt]
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
+# Nets with markers go to the routing ECO stage in a list, which routes them again with more
+# keep-outs and stops the flow if any marker remains. The list is written empty when there is
+# none, so that a missing list stops that stage.
+set handle [open $top_build/stages/10_detail_route.markers.txt w]
+foreach net [lsort -unique $::route_marker_nets] {
+  puts $handle [string range $net 4 end]
+}
+close $handle
 if {$markers} {
-  write_db $top_build/stages/10_detail_route.markers.odb
-  error "detailed route left $markers markers, see $reports/10_route_drc.rpt"
+  puts "detailed route: $markers markers, their nets go to the routing ECO stage"
 }
 
 write_db $top_build/stages/10_detail_route.odb

@@ -4,8 +4,10 @@
 # over 100 ps at SS once routed and extracted (run 18: 17 pins over 95 ps, the worst 135 ps), and
 # the finish stage's SLVT swap cannot add a repeater. This stage lists those pins on the routed
 # database, lets the resizer buffer or resize their nets on the extracted parasitics, legalizes
-# only the new and resized cells, and routes the changed nets again. A database without such a
-# pin passes through unchanged.
+# only the new and resized cells, and routes the changed nets again. The nets that detailed
+# routing left with markers are routed again too, with M4 and M5 also kept off the channels'
+# corners; if any marker remains on them the stage stops. A database without such a pin or
+# marker passes through unchanged.
 
 source flow/zander_hist/libraries.tcl
 source flow/zander_hist/route_abstract.tcl
@@ -34,9 +36,19 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# Nets that detailed routing left with markers
+set handle [open $top_build/stages/10_detail_route.markers.txt]
+set marker_nets {}
+foreach line [split [string trim [read $handle]] \n] {
+  if {$line ne "" && $line ni {VDD VSS}} {
+    lappend marker_nets $line
+  }
+}
+close $handle
+
 read_db $top_build/stages/10_detail_route.odb
 set block [ord::get_db_block]
-if {!$listed} {
+if {!$listed && ![llength $marker_nets]} {
   puts "route ECO: no pin over $limit ps, database unchanged"
   set handle [open $top_build/stages/10_route_eco.status w]
   puts $handle "not needed: no pin over $limit ps"
@@ -44,7 +56,7 @@ if {!$listed} {
   write_db $top_build/stages/10_route_eco.odb
   exit
 }
-puts "route ECO: $listed pins over $limit ps"
+puts "route ECO: $listed pins over $limit ps, [llength $marker_nets] nets with routing markers"
 
 read_corner SS
 use_routing_abstract SS
@@ -80,7 +92,9 @@ foreach net [$block getNets] {
 # Repair
 # The existing cells are locked while the new ones are legalized, so that no routed cell moves.
 global_route -start_incremental
-repair_design -slew_margin [expr {100 - $limit}]
+if {$listed} {
+  repair_design -slew_margin [expr {100 - $limit}]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -117,6 +131,16 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
+foreach name $marker_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "route ECO: no net $name from the detailed route markers"
+  }
+  dict set changed [$net getName] $net
+}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -131,7 +155,7 @@ restore_channel_abstract
 # passes are capped at 16 (about half an hour on the top): on run 18's database, routed before
 # the M2 and M3 edge keep-outs existed, the wires along the channel edges stood in the new
 # keep-outs and left 658 markers after 7 passes.
-set keepouts [concat [channel_edge_keepouts] [channel_edge_low_keepouts]]
+set keepouts [concat [channel_edge_keepouts] [channel_edge_low_keepouts] [channel_corner_keepouts]]
 detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1 -droute_end_iter 16
 set markers [count_route_markers $reports/10_route_eco_drc.rpt]
 foreach keepout $keepouts {
@@ -143,6 +167,12 @@ foreach keepout $keepouts {
 # to repair stay in the finish stage's report and in sign-off. The stage says so in its status.
 set status_file $top_build/stages/10_route_eco.status
 set handle [open $status_file w]
+if {$markers && [llength $marker_nets]} {
+  write_db $top_build/stages/10_route_eco.markers.odb
+  puts $handle "failed: $markers markers after the routing ECO, see $reports/10_route_eco_drc.rpt"
+  close $handle
+  error "route ECO left $markers markers on a database that detailed routing had left with markers"
+}
 if {$markers} {
   write_db $top_build/stages/10_route_eco.markers.odb
   puts $handle "not used: $markers markers after the routing ECO, see $reports/10_route_eco_drc.rpt"
@@ -151,7 +181,7 @@ if {$markers} {
   file copy -force $top_build/stages/10_detail_route.odb $top_build/stages/10_route_eco.odb
   exit
 }
-puts $handle "used: $listed pins over $limit ps, [dict size $changed] nets routed again, no marker"
+puts $handle "used: $listed pins over $limit ps and [llength $marker_nets] nets with routing markers, [dict size $changed] nets routed again, no marker"
 close $handle
 global_connect
 write_db $top_build/stages/10_route_eco.odb
