@@ -2,6 +2,7 @@
 
 source flow/zander_hist/libraries.tcl
 source flow/zander_hist/route_abstract.tcl
+source flow/zander_hist/route_markers.tcl
 set_thread_count 8
 
 read_db $top_build/stages/9_hold.odb
@@ -23,8 +24,8 @@ foreach keepout $keepouts {
 # keep-outs and stops the flow if any marker remains. The list is written empty when there is
 # none, so that a missing list stops that stage.
 set handle [open $top_build/stages/10_detail_route.markers.txt w]
-foreach net [lsort -unique $::route_marker_nets] {
-  puts $handle [string range $net 4 end]
+foreach net [route_marker_nets $reports/10_route_drc.rpt] {
+  puts $handle $net
 }
 close $handle
 if {$markers} {

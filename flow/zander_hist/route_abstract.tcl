@@ -135,60 +135,6 @@ proc channel_edge_low_keepouts {} {
   return $keepouts
 }
 
-# Corner keep-outs
-# The west edge's pins run to 1.04 um below a channel's north-west corner, and the settings
-# nets from the north band turn round channel 0's corner there on M4 and M5: run 20's detailed
-# route ended on M4 and M5 spacings to the channel's abstract at that corner. For the routing
-# ECO, M4 and M5 are kept out of a strip 0.3 um wide outside the west and east edges, from 0.2
-# um past the outermost pin on that edge to 0.3 um past the corner, at both ends of each edge,
-# so no pin loses its access. The caller destroys the list.
-proc channel_corner_keepouts {} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set width [expr {round(0.3 * $dbu)}]
-  set clear [expr {round(0.2 * $dbu)}]
-  set keepouts {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach side {west east} {
-      set edge_x [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
-      set low ""
-      set high ""
-      foreach iterm [$inst getITerms] {
-        set pin_box [$iterm getBBox]
-        if {abs(($side eq "west" ? [$pin_box xMin] : [$pin_box xMax]) - $edge_x) > $clear} {
-          continue
-        }
-        if {$low eq "" || [$pin_box yMin] < $low} {
-          set low [$pin_box yMin]
-        }
-        if {$high eq "" || [$pin_box yMax] > $high} {
-          set high [$pin_box yMax]
-        }
-      }
-      if {$low eq ""} {
-        set low [expr {([$box yMin] + [$box yMax]) / 2}]
-        set high $low
-      }
-      set x1 [expr {$side eq "west" ? $edge_x - $width : $edge_x}]
-      set x2 [expr {$side eq "west" ? $edge_x : $edge_x + $width}]
-      foreach name {M4 M5} {
-        set layer [$tech findLayer $name]
-        lappend keepouts [odb::dbObstruction_create $block $layer $x1 [expr {$high + $clear}] $x2 [expr {[$box yMax] + $width}]]
-        lappend keepouts [odb::dbObstruction_create $block $layer $x1 [expr {[$box yMin] - $width}] $x2 [expr {$low - $clear}]]
-      }
-    }
-  }
-  if {[llength $keepouts] != 64} {
-    error "expected 64 channel corner keep-outs, made [llength $keepouts]"
-  }
-  return $keepouts
-}
-
 proc restore_channel_abstract {} {
   global route_state
   lassign $route_state channel_master route_master obstructions
@@ -232,7 +178,6 @@ proc open_routing_stage {odb corner} {
 # is an error. The caller stops on a nonzero count and keeps a database beside the stage to look
 # at, never as the stage.
 proc count_route_markers {report} {
-  set ::route_marker_nets {}
   set markers 0
   set keepout_markers 0
   set abstract_markers 0
@@ -255,10 +200,8 @@ proc count_route_markers {report} {
       incr abstract_markers
       incr markers
       puts "detailed route: $rule against a channel's abstract, $sources"
-      lappend ::route_marker_nets {*}[regexp -all -inline {net:\S+} $sources]
     } else {
       incr markers
-      lappend ::route_marker_nets {*}[regexp -all -inline {net:\S+} $sources]
     }
   }
   close $handle

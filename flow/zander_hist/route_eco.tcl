@@ -11,6 +11,7 @@
 
 source flow/zander_hist/libraries.tcl
 source flow/zander_hist/route_abstract.tcl
+source flow/zander_hist/route_markers.tcl
 set_thread_count 8
 
 set reports $top_build/reports

@@ -141,10 +141,12 @@ $(TOP_STAMPS)/global_route: $(TOP_STAGES)/8_cts.odb $(TOP_STAGES)/9_tree_guides.
 	$(top_stamp)
 $(TOP_STAMPS)/hold: $(TOP_STAGES)/9_global_route.odb $(TOP_STAGES)/9_tree_guides.txt flow/zander_hist/hold.tcl $(TOP_ROUTE_COMMON) $(TOP_COMMON) TOP_FORCE
 	$(top_stamp)
-$(TOP_STAMPS)/detail_route: $(TOP_STAGES)/9_hold.odb flow/zander_hist/detail_route.tcl flow/zander_hist/route_abstract.tcl TOP_FORCE
+$(TOP_STAMPS)/detail_route: $(TOP_STAGES)/9_hold.odb flow/zander_hist/detail_route.tcl flow/zander_hist/route_abstract.tcl \
+  flow/zander_hist/route_markers.tcl TOP_FORCE
 	$(top_stamp)
-$(TOP_STAMPS)/route_eco: $(TOP_STAGES)/10_detail_route.odb flow/zander_hist/route_eco.tcl flow/zander_hist/slew_eco.tcl \
-  flow/zander_hist/route_abstract.tcl $(TOP_COMMON) TOP_FORCE
+$(TOP_STAMPS)/route_eco: $(TOP_STAGES)/10_detail_route.odb $(TOP_STAGES)/10_detail_route.markers.txt \
+  flow/zander_hist/route_eco.tcl flow/zander_hist/slew_eco.tcl flow/zander_hist/route_abstract.tcl \
+  flow/zander_hist/route_markers.tcl $(TOP_COMMON) TOP_FORCE
 	$(top_stamp)
 $(TOP_STAMPS)/finish: $(TOP_STAGES)/10_route_eco.odb flow/zander_hist/finish.tcl flow/zander_hist/slew_eco.tcl flow/zander_hist/hold_swap.tcl $(TOP_COMMON) TOP_FORCE
 	$(top_stamp)
@@ -163,6 +165,9 @@ $(TOP_STAGES)/9_hold.odb: $(TOP_STAMPS)/hold
 
 $(TOP_STAGES)/10_detail_route.odb: $(TOP_STAMPS)/detail_route
 	$(TOP_OPENROAD) flow/zander_hist/detail_route.tcl > $(TOP_LOGS)/10_detail_route.log 2>&1
+
+$(TOP_STAGES)/10_detail_route.markers.txt: $(TOP_STAGES)/10_detail_route.odb
+	test -f $@
 
 $(TOP_STAGES)/10_route_eco.odb: $(TOP_STAMPS)/route_eco
 	$(TOP_OPENROAD) flow/zander_hist/route_eco.tcl > $(TOP_LOGS)/10_route_eco.log 2>&1
