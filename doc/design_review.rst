@@ -302,7 +302,10 @@ Findings
        spacing marker against a channel's abstract now stops the stage
        like any other marker.
      - sign-off ``routing`` and ``drc`` checks of the top
-     - Open: one marker in run 18 (``signoff/pending``).
+     - Run 20's detailed route ended with no marker; its last 5 (passes 15
+       to 36) were M4 and M5 spacings at channel 0's north-west corner,
+       now that M2 and M3 keep off the edges (case S16). Sign-off of run
+       20: the routing check's six items passed; it failed only on run 18's pending row, which had nothing left under it and is removed.
    * - S15
      - Found by the top's flat timing of run 18: the channels' registers
        arrive about 225 ps after their clock pins in the hierarchy, while
@@ -325,7 +328,45 @@ Findings
        deviation). Hold at FF is repaired after global routing as
        before.
      - flat timing at SS and FF
-     - Open: skew 204.0 ps at SS (run 18).
+     - Partly closed. Run 20's flat timing at SS: 433.2 to 593.5 ps,
+       skew 160.3 ps as the script reads it (earliest register on the
+       early derate, latest on the late; missed); 96.7 ps with the late
+       derate on both and 88.3 ps without derates (probe on the same
+       inputs). The top's own registers came out at 516.6 to 570.8 ps
+       against channel registers up to 593.5 ps. Which reading the
+       specification's 100 ps means is open.
+   * - S16
+     - Found by run 20's detailed route and routing ECO: the settings nets
+       (``applied``) from the register file in the north band turn into the
+       west column round channel 0's north-west corner, past the channel's
+       west edge pins, which run to 1.04 um below the corner. Detailed
+       routing sat at 5 markers there for 22 passes before clearing them;
+       the routing ECO's detailed route ended on 5 markers there and was not
+       used; and four of these nets stay over 100 ps at SS (146.2 ps worst),
+       since the ECO could not add their repeaters.
+     - high
+     - Not fixed. Since commit ``569731e`` the routing ECO keeps M4 and M5
+       off the channels' corners and routes any marker's nets again, which
+       has not run. The cause is the corner's congestion: the register
+       file's settings bits for all eight channels leave the north band by
+       the west column's head. Either the settings registers of channel 0
+       move beside it, or the west column widens at its head, or channel
+       0's settings pins move off its corner.
+     - sign-off ``electrical`` and ``routing`` checks of the top
+     - Open (run 20).
+   * - S17
+     - Found by run 20's routed timing: hold at FF misses by up to 2.8 ps
+       (TNS -16.1 ps) on ``HCLK`` paths inside the register file, from the
+       settings' ``seed`` registers to ``applied_value``. The hold stage
+       repairs with a 5 ps margin on global routes (+1.5 ps there), and
+       the routed wires took up to 4.3 ps more. The finish stage's hold
+       swap only speeds up delay buffers on the capture clock, which these
+       paths do not have.
+     - high
+     - Not fixed. A hold margin of about 10 ps in the hold stage, or hold
+       repair in the routing ECO on the extracted routed database.
+     - sign-off ``slack`` check, routed timing at FF
+     - Open (run 20).
 
 Review of the clock tree
 ------------------------

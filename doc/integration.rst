@@ -168,11 +168,13 @@ insertion. The clock driver at the pin must keep the transition within
      - not reported
 
 These are the sign-off run's figures for run 18 (``clocks`` check, ``func``
-mode). Over every register of both levels, flat timing of run 18 gives a
-``core_clk`` latency of 372.9 to 577.0 ps at SS and 260.9 to 376.5 ps at FF.
-That spread of 204.0 ps at SS is over the 100 ps skew limit and is the
-block's main open item: the channels' registers arrive about 225 ps after
-their pins, later than the top's own registers. The die sees only the port
+mode); run 20's sign-off ``clocks`` check passed as well, with its figures in ``runs/signoff.csv``. Over every register of both levels,
+flat timing of run 20 gives a ``core_clk`` latency of 433.2 to 593.5 ps at
+SS (earliest on the early derate, latest on the late) and 289.8 to 389.5
+ps at FF; with the late derate on both, the SS spread is 96.7 ps (run 18:
+204.0 ps by the first reading). In run 20 the channel clock pins take the
+clock 331.5 to 348.3 ps after ``core_clk`` and the top's own registers
+516.6 to 570.8 ps (top clock check, SS). The die sees only the port
 registers' arrival, which the table gives.
 
 The Liberty views of the block are written with propagated clocks, so
@@ -559,17 +561,19 @@ Open items
    * - Item
      - State
    * - Top sign-off
-     - Run 18 is SIGNOFF OPEN with 28 checks passed. Eight transitions
-       over 100 ps at SS (worst 122.9 ps) are open, and the routing check
-       fails on one M2 spacing to channel 0's abstract, which the kit's DRC
-       on the merged GDS does not see. Both stand in ``signoff/pending``.
-       The views were written against the first sign-off run of run 18,
-       which was SIGNOFF FAIL before the routing row was added.
+     - Run 20 (clean checkout) is SIGNOFF FAIL: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it. Hold at FF misses by 2.8 ps
+       on the register file's ``HCLK`` paths from ``seed`` to
+       ``applied_value``; four settings nets at channel 0's north-west
+       corner stay over 100 ps of transition (worst 146.2 ps in the top's
+       own routed timing). The routing check passed with no marker.
    * - Clock skew over both levels
-     - 204.0 ps at SS in flat timing against 100 ps (run 18).
+     - 160.3 ps at SS in flat timing as the project's script reads it
+       (early against late derate), 96.7 ps with the late derate on both
+       (run 20).
    * - Top clock check
-     - Trunk share on M6-M7 89.1% against 90%, and 90.0 ps of clock
-       transition at the statistics snapshot's clock gate (run 18).
+     - Trunk share on M6-M7 89.5% against 90%, and 59.1 ps of clock
+       transition at the register file's channel 7 settings clock gate
+       (run 20).
    * - Views
      - ``make views`` wrote 32 files from the databases of runs 15 and 18
        (manifest excerpt in ``runs/18_views_manifest.tsv``). The top's

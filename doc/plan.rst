@@ -391,6 +391,15 @@ placement, the channel pins arrive at 270.3 to 283.4 ps and the top's
 registers at 460.9 to 508.5 ps, against channel registers at about 443 to
 519 ps (pin plus 1.10 times the view's 157.5 to 214.8 ps).
 
+Routed and extracted (run 20), the channel pins arrive at 331.5 to 348.3
+ps and the top's registers at 516.6 to 570.8 ps (top clock check). Flat
+timing puts every register of both levels at 433.2 to 593.5 ps at SS with
+the earliest on the early derate (0.95 on cells) and the latest on the late
+(1.10): 160.3 ps, which the flat timing script counts as the skew, so the
+derates' spread alone takes about 75 ps of the 100. With the late derate
+on both ends the spread is 96.7 ps, and 88.3 ps without derates. The
+insertion (593.5 ps) meets its 600 ps.
+
 The top's own registers that talk to channels (ingress repeaters, rate
 copies, collector stages) are balanced to the channels' mean register
 arrival, taken from the channel's timing model, rather than to the

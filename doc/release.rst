@@ -29,11 +29,14 @@ did. ``make views`` stops when a database is not the one that its sign-off
 run judged, so the views always belong to the runs named in their
 manifest (``build/views/MANIFEST.tsv``).
 
-State at commit ``e008253``
----------------------------
+State after run 20
+------------------
 
 Release 1.0 has not been made. The channel is ready for it, the top is
-not.
+not. Run 20 built both levels from a clean checkout: the channel at
+``ab45ad6``, the top at ``1c517d5`` after two pulls of flow commits that
+changed no channel input (the record lists the steps, in
+``runs/20_top_route_balance.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -42,37 +45,38 @@ not.
      - Run
      - Result
    * - ``hist_channel`` sign-off
-     - 15
-     - SIGNOFF PASS, 28 checks
+     - 20 (clean checkout), twice
+     - SIGNOFF PASS, 28 checks, the figures of run 15
    * - ``hist_channel`` ``--release``
-     - 15's databases, this commit's configuration
-     - SIGNOFF PASS, 29 checks
+     - 20's databases
+     - SIGNOFF PASS, 28 checks
    * - ``zander_hist`` sign-off
-     - 18
-     - SIGNOFF OPEN: 28 checks passed; open are one M2 spacing to
-       channel 0's abstract (routing) and 8 transitions over 100 ps
+     - 20
+     - SIGNOFF FAIL: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it
    * - Flat timing
-     - 18
-     - setup +12.7 ps at SS, hold +0.1 ps at FF; ``core_clk`` skew 204.0 ps
-       against 100 ps (missed)
+     - 20
+     - setup +0.5 ps at SS, hold -2.8 ps at FF (missed); ``core_clk``
+       latency 433.2 to 593.5 ps, skew 160.3 ps as the script reads it
+       (missed), 96.7 ps with the late derate on both
    * - Top clock check
-     - 18
-     - trunk share 89.1% against 90%, 90.0 ps of clock transition at one
+     - 20
+     - trunk share 89.5% against 90%, 59.1 ps of clock transition at one
        clock gate against 50 ps (missed)
    * - Drop shares
-     - 15 and 18
-     - VDD 0.702% top and 0.644% channel, 1.050% summed; VSS 0.548%,
+     - 20
+     - VDD 0.761% top and 0.644% channel, 1.050% summed; VSS 0.532%,
        0.373% and 0.769% (passed)
-   * - Scan shift, floorplan, SLVT share
-     - 18
-     - passed
-   * - Clean-checkout ``make signoff``
-     - 
-     - not run on this state; one started on commit ``b00287f`` was stopped
-       when the top's grid changed
+   * - Top floorplan, SLVT share
+     - 20
+     - passed (SLVT 7.3% top, 13.3% whole design)
+   * - Scan shift of the whole design
+     - 20
+     - passed, 10 chains, 4,224 clocks
+   * - ``zander_hist`` ``--release``, ``make views``
+     -
+     - not run on run 20, since the top is not signed off
 
 The top's open items are listed in ``signoff/pending`` and in the README.
-``make views`` wrote the hand-off files from the databases of runs 15 and
-18 (an excerpt of the manifest is in ``runs/18_views_manifest.tsv``). Its
-manifest names the top's sign-off run as SIGNOFF FAIL, so the package is for
-trial integration, not a release.
+The hand-off files of runs 15 and 18 (``runs/18_views_manifest.tsv``) are
+older than the views written through SPEF (commit ``f3ce7cf``), and were
+for trial integration only.

@@ -105,3 +105,81 @@ Top, stage by stage:
      - -10.3 ps before, +1.5 ps after 149 cells; on these global routes
        the top's registers arrive at 460.9 to 508.5 ps and the channel pins
        at 270.3 to 283.4 ps (own probe of the stage's database)
+   * - detailed route
+     - 0 markers after 78 minutes at 8 threads (peak 8.0 GB). Markers by
+       pass: 14,671 after the first, 225 after the fourth, 134 from the
+       fifth to the tenth, 5 from the fifteenth to the thirty-sixth, all at
+       channel 0's north-west corner (M4 and M5 spacings to the channel's
+       abstract, where the settings nets from the north band turn into the
+       west column past the edge pins, and one M3 spacing to VDD), then 0
+   * - routing ECO
+     - 7 pins over 95 ps on the extracted routed database, six of them on
+       the ``applied`` nets from the north band down channel 0's west
+       column (96.1 to 153.1 ps); no clock pin. ``repair_design``, which
+       judges nets on its own estimate, added 2 repeaters, and 4 nets were
+       routed again. Its detailed route (16 passes, about 40 minutes) ended
+       on 5 markers at channel 0's north-west corner (shorts and spacings
+       of the ``applied`` nets and the new repeaters' nets to each other and
+       to the channel's abstract), so the ECO was not used and the detailed
+       route's database went on unchanged (``10_route_eco.status``)
+   * - finish
+     - 7 drivers swapped to SLVT for transitions, none for setup; the hold
+       swap found 6 delay buffers on the capture clocks of hold misses but
+       no gain, and swapped none
+   * - routed timing (own, extracted)
+     - setup +0.5 ps at SS; hold -2.8 ps at FF (TNS -16.1 ps), on HCLK
+       paths from the settings' ``seed`` registers to ``applied_value``;
+       4 pins over 100 ps at SS: ``wire1640/A`` 146.2, ``wire3483/A``
+       127.0, ``wire3507/A`` 112.5, ``wire3471/A`` 107.2 ps, all
+       ``applied`` nets from the north band down channel 0's west column
+   * - top clock check (``11_clock_tree.txt``)
+     - ``core_clk``: channel pins 331.5 to 348.3 ps, the top's 1,983
+       sinks 516.6 to 570.8 ps (skew 54.2 ps); ``HCLK`` 189.9 to 243.9
+       ps; trunk share on M6-M7 89.5% (FAIL, 4,703 of 5,257 um); worst
+       clock transition 59.1 ps at ``u_ahb_regs.gen_settings[7].
+       u_applied_gate.u_icg/CLK`` (FAIL). The snapshot gate's 90.0 ps of
+       run 18 is gone, and no delay buffer at the end of channel 0's spur
+       is over 95 ps.
+   * - flat timing (``flat_timing.txt``)
+     - setup +0.5 ps at SS, hold -2.8 ps at FF (FAIL); into a channel
+       +91.7 / -2.3 ps (scan inputs of channel 0 at FF), out of a channel
+       +220.6 / +34.0 ps; ``core_clk`` at SS 433.2 to 593.5 ps, skew
+       160.3 ps as the script reads it (FAIL), at FF 289.8 to 389.5 ps.
+       The views now agree with flat timing within 0.1 ps at both corners
+       (run 18: paths out of a channel 114 ps apart)
+   * - flat skew probe (not a project check)
+     - the same session's inputs with the early derates set to the late
+       ones: 496.8 to 593.5 ps, 96.7 ps; with no derates, 456.0 to 544.4
+       ps, 88.3 ps
+   * - top floorplan, SLVT
+     - PASS; SLVT 7.3% of the top's 20,418 cells, 13.3% of 230,218 over
+       the whole design
+   * - scan shift of the whole design
+     - PASS, 10 chains of 36,352 flops, 4,224 clocks
+   * - drop shares
+     - PASS: top 0.761% VDD and 0.532% VSS, summed with the channel
+       1.050% and 0.769% (287.20 mW, 120 bump points a rail)
+   * - sign-off (``--record``)
+     - SIGNOFF FAIL: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it; electrical open under its pending row (4 pins at SS, 2 at TT and FF); @DRC@
+
+The sign-off ran in the clone, whose parent folder has no locked limits,
+so its ``lock`` check had nothing to compare (N/A); ``signoff lock`` in the
+repository compares them.
+
+What run 20 decided
+-------------------
+
+- Views through SPEF and the balance on global routes brought the top's
+  registers among the channels' (run 18: 435 to 515 ps against channel
+  registers to 577 ps; run 20: 516.6 to 570.8 ps against 593.5 ps), and the
+  views now agree with flat timing.
+- The M2 and M3 edge keep-outs removed run 18's marker, but the settings
+  nets' congestion at channel 0's north-west corner moved to M4 and M5:
+  detailed routing needed 37 passes and the routing ECO could not finish
+  there (review case S16).
+- Hold at FF after routing lost up to 4.3 ps against the hold stage's
+  global routes on the register file's ``HCLK`` paths (review case S17).
+
+Not run: the top's ``--release`` run and ``make views`` (the top is not
+signed off); the flow's hand-off of detailed route markers to the routing
+ECO (commit ``569731e``), since run 20's detailed route ended clean.

@@ -200,3 +200,25 @@ standard-cell area without taps and fill.
      - 0
      - 1 marker, an M2 spacing to channel 0's abstract; sign-off DRC passed
      - 3,052.6
+   * - `19 <20_top_route_balance.rst>`_
+     - ``f3ce7cf``
+     - top, channel views through SPEF, north band spur
+     - clock tree stage, stopped (its script was edited while it ran)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `20 <20_top_route_balance.rst>`_
+     - ``1c517d5``
+     - both from a clean checkout; top balanced again on global routes,
+       routing ECO stage
+     - sign-off, SIGNOFF FAIL (hold at FF; electrical open)
+     - +0.5
+     - 0
+     - -2.8
+     - 0
+     - 0 markers after detailed route (5 at channel 0's corner from pass
+       15 to 36)
+     - @AREA@
