@@ -561,7 +561,7 @@ Open items
    * - Item
      - State
    * - Top sign-off
-     - Run 20 (clean checkout) is SIGNOFF FAIL: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it. Hold at FF misses by 2.8 ps
+     - Run 20 (clean checkout) is SIGNOFF FAIL with 25 checks passed: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it. Hold at FF misses by 2.8 ps
        on the register file's ``HCLK`` paths from ``seed`` to
        ``applied_value``; four settings nets at channel 0's north-west
        corner stay over 100 ps of transition (worst 146.2 ps in the top's

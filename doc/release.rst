@@ -52,7 +52,7 @@ changed no channel input (the record lists the steps, in
      - SIGNOFF PASS, 28 checks
    * - ``zander_hist`` sign-off
      - 20
-     - SIGNOFF FAIL: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it
+     - SIGNOFF FAIL with 25 checks passed: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it
    * - Flat timing
      - 20
      - setup +0.5 ps at SS, hold -2.8 ps at FF (missed); ``core_clk``

@@ -160,7 +160,7 @@ Top, stage by stage:
      - PASS: top 0.761% VDD and 0.532% VSS, summed with the channel
        1.050% and 0.769% (287.20 mW, 120 bump points a rail)
    * - sign-off (``--record``)
-     - SIGNOFF FAIL: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it; electrical open under its pending row (4 pins at SS, 2 at TT and FF); @DRC@
+     - SIGNOFF FAIL, 25 passed: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it; electrical open under its pending row (4 pins at SS, 2 at TT and FF); 25 checks passed, DRC among them (3 of 3 items, 60 minutes); top power 287.3 mW, setup +0.5 ps, hold -2.8 ps in ``runs/signoff.csv``
 
 The sign-off ran in the clone, whose parent folder has no locked limits,
 so its ``lock`` check had nothing to compare (N/A); ``signoff lock`` in the

@@ -221,4 +221,4 @@ standard-cell area without taps and fill.
      - 0
      - 0 markers after detailed route (5 at channel 0's corner from pass
        15 to 36)
-     - @AREA@
+     - 3,166.9
