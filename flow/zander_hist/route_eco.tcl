@@ -1,13 +1,21 @@
-# zander_hist routing ECO: repeaters on the nets whose routed transitions pass the ECO limit
+# zander_hist routing ECO: hold delays on the routed top
 #
-# Global routing's electrical repair aims under the limit, but a few long nets still came out
-# over 100 ps at SS once routed and extracted (run 18: 17 pins over 95 ps, the worst 135 ps), and
-# the finish stage's SLVT swap cannot add a repeater. This stage lists those pins on the routed
-# database, lets the resizer buffer or resize their nets on the extracted parasitics, legalizes
-# only the new and resized cells, and routes the changed nets again. The nets that detailed
-# routing left with markers are routed again too, with M4 and M5 also kept off the channels'
-# corners; if any marker remains on them the stage stops. A database without such a pin or
-# marker passes through unchanged.
+# The hold stage repairs on global routes, and routing moved the register file's HCLK paths by
+# up to 4.3 ps (run 20: +1.5 ps after the hold stage, -2.8 ps at FF once routed and extracted).
+# This stage lists, on the routed and extracted database, the endpoints under the hold target at
+# FF, in a session of its own with FF alone loaded, puts delay buffers in front of each, legalizes
+# only the new cells, and routes the changed nets again. The nets that detailed routing left
+# with markers are routed again too, with M4 and M5 also kept off the channels' corners; if any
+# marker remains on them the stage stops. A database without such an endpoint or marker passes
+# through unchanged.
+#
+# The pins over the ECO's transition limit at SS are listed and reported here, but get no
+# repeater: on run 20's database the listed nets were the settings nets that detour round
+# channel 0's north-west corner (one of 29 um between its pins routed over 100 um, 3.6 kohm and
+# 23 fF), and repeaters there left the router with markers at that corner twice: 5 after 16
+# passes (resizer's repair_design, run 20), and 16 after 43 passes and two hours (a repeater at
+# the middle of each net, first trial of run 21, stopped). The finish stage swaps their drivers
+# to SLVT, and what remains is open (review case S16).
 
 source flow/zander_hist/libraries.tcl
 source flow/zander_hist/route_abstract.tcl
@@ -17,6 +25,10 @@ set_thread_count 8
 set reports $top_build/reports
 file mkdir $reports
 set limit 95
+# Hold target at FF in ps, and the delay of one BUFx2 on a short net at FF (9.4 to 10.0 ps on the
+# hold buffers of run 20's FF report)
+set hold_target 5.0
+set hold_step 8.0
 
 # Pins over the limit, from a session of its own that extracts and writes the SPEF
 set eco_list $top_build/stages/10_route_eco.txt
@@ -37,6 +49,29 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# Endpoints under the hold target at FF, from a session of its own on the same SPEF
+set hold_list $top_build/stages/10_route_eco_hold.txt
+file delete $hold_list
+set ::env(HOLD_ECO_ODB) $top_build/stages/10_detail_route.odb
+set ::env(HOLD_ECO_SPEF) $::env(SLEW_ECO_SPEF)
+set ::env(HOLD_ECO_LIST) $hold_list
+set ::env(HOLD_ECO_TARGET) $hold_target
+exec openroad -no_init -no_splash -exit -threads 4 flow/zander_hist/hold_eco.tcl \
+  > $top_build/stages/10_route_eco_hold.log 2>@1
+set handle [open $hold_list]
+set hold_ends {}
+foreach line [split [string trim [read $handle]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+    error "route ECO: unreadable line in $hold_list: $line"
+  }
+  lappend hold_ends {*}$line
+}
+close $handle
+set held [expr {[llength $hold_ends] / 2}]
+
 # Nets that detailed routing left with markers
 set handle [open $top_build/stages/10_detail_route.markers.txt]
 set marker_nets {}
@@ -49,15 +84,15 @@ close $handle
 
 read_db $top_build/stages/10_detail_route.odb
 set block [ord::get_db_block]
-if {!$listed && ![llength $marker_nets]} {
-  puts "route ECO: no pin over $limit ps, database unchanged"
+if {!$held && ![llength $marker_nets]} {
+  puts "route ECO: no endpoint under $hold_target ps, database unchanged ($listed pins over $limit ps, not repaired here)"
   set handle [open $top_build/stages/10_route_eco.status w]
-  puts $handle "not needed: no pin over $limit ps"
+  puts $handle "not needed: no hold endpoint under $hold_target ps, no marker; $listed pins over $limit ps, not repaired here"
   close $handle
   write_db $top_build/stages/10_route_eco.odb
   exit
 }
-puts "route ECO: $listed pins over $limit ps, [llength $marker_nets] nets with routing markers"
+puts "route ECO: $held hold endpoints under $hold_target ps, [llength $marker_nets] nets with routing markers; $listed pins over $limit ps, not repaired here"
 
 read_corner SS
 use_routing_abstract SS
@@ -93,9 +128,45 @@ foreach net [$block getNets] {
 # Repair
 # The existing cells are locked while the new ones are legalized, so that no routed cell moves.
 global_route -start_incremental
-if {$listed} {
-  repair_design -slew_margin [expr {100 - $limit}]
+
+set dbu [$block getDbUnitsPerMicron]
+proc inst_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+
+set eco_cells {}
+# Hold: delay buffers in front of each listed endpoint, beside it, as many as its slack needs at
+# one step each. An endpoint whose setup slack at SS would not keep 30 ps after the delays (a BUFx2
+# is about 15 ps at SS) gets none, and is reported.
+set index 0
+foreach {pin slack} $hold_ends {
+  set count [expr {int(ceil(($hold_target - $slack) / $hold_step))}]
+  if {[llength [get_pins -quiet $pin]] != 1} {
+    error "route ECO: no single pin $pin"
+  }
+  set setup [get_property [get_pins $pin] slack_max]
+  if {![string is double -strict $setup]} {
+    error "route ECO: no setup slack for $pin: $setup"
+  }
+  if {$setup - 15.0 * $count < 30.0} {
+    lappend eco_cells [format "hold %s %.2f ps: no delay, setup slack %.1f ps at SS" $pin $slack $setup]
+    continue
+  }
+  set location [inst_centre [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -location $location \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
+  lappend eco_cells [format "hold %s %.2f ps: %d BUFx2" $pin $slack $count]
+}
+set handle [open $reports/10_route_eco_cells.txt w]
+puts $handle [join $eco_cells \n]
+close $handle
+puts "route ECO: [llength $eco_cells] hold endpoints, listed in $reports/10_route_eco_cells.txt"
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -152,12 +223,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 restore_channel_abstract
 
 # Detailed route of the changed nets, with the keep-outs of the detailed route stage
-# The router passes over the whole top again, keeping the existing wires where they stand. Its
-# passes are capped at 16 (about half an hour on the top): on run 18's database, routed before
-# the M2 and M3 edge keep-outs existed, the wires along the channel edges stood in the new
-# keep-outs and left 658 markers after 7 passes.
-set keepouts [concat [channel_edge_keepouts] [channel_edge_low_keepouts] [channel_corner_keepouts]]
-detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1 -droute_end_iter 16
+# The router passes over the whole top again, keeping the existing wires where they stand; its
+# first two passes take about 15 minutes each on the top, the later ones a minute or two. Its
+# passes are capped at 24: a pass over a stubborn corner took up to 25 minutes (first trial of
+# run 21), and the ECO's own changes are small. The corner keep-outs stand
+# only for a database that detailed routing left with markers: on a clean one, the existing
+# wires in them would become markers.
+set keepouts [concat [channel_edge_keepouts] [channel_edge_low_keepouts]]
+if {[llength $marker_nets]} {
+  lappend keepouts {*}[channel_corner_keepouts]
+}
+detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1 -droute_end_iter 24
 set markers [count_route_markers $reports/10_route_eco_drc.rpt]
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
@@ -182,7 +258,7 @@ if {$markers} {
   file copy -force $top_build/stages/10_detail_route.odb $top_build/stages/10_route_eco.odb
   exit
 }
-puts $handle "used: $listed pins over $limit ps and [llength $marker_nets] nets with routing markers, [dict size $changed] nets routed again, no marker"
+puts $handle "used: $held hold endpoints under $hold_target ps and [llength $marker_nets] nets with routing markers, [dict size $changed] nets routed again, no marker; $listed pins over $limit ps, not repaired here"
 close $handle
 global_connect
 write_db $top_build/stages/10_route_eco.odb
