@@ -79,11 +79,25 @@ def channel_alone(path):
     return figures
 
 
-def clock_latency(report_path):
-    """Rise latency range and skew of core_clk over every register, from report_clock_latency."""
+LATENCY = r"Clock core_clk\nrise -> rise\n.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n\s*(-?[\d.]+) skew"
+ONE_ANALYSIS = "one-analysis clock latency:"
+
+
+def clock_latency(report_path, one_analysis=False):
+    """Rise latency range and skew of core_clk over every register, from report_clock_latency.
+
+    The first report takes the earliest register with the early derates and the latest with the
+    late ones; the one-analysis report, after its own heading line, has the late derates on both.
+    """
     with open(report_path) as handle:
-        match = re.search(r"Clock core_clk\nrise -> rise\n.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n\s*(-?[\d.]+) skew",
-                          handle.read(), re.DOTALL)
+        text = handle.read()
+    if one_analysis:
+        if ONE_ANALYSIS not in text:
+            return None
+        text = text.split(ONE_ANALYSIS, 1)[1]
+    else:
+        text = text.split(ONE_ANALYSIS, 1)[0]
+    match = re.search(LATENCY, text, re.DOTALL)
     return tuple(float(value) for value in match.groups()) if match else None
 
 
@@ -111,7 +125,7 @@ def main():
     parser.add_argument("--max-insertion", type=float, default=600.0,
                         help="core_clk insertion limit over every register at SS (ps)")
     parser.add_argument("--max-skew", type=float, default=100.0,
-                        help="core_clk skew limit over every register at SS (ps)")
+                        help="core_clk skew limit over every register at SS, in one analysis (ps)")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -156,15 +170,23 @@ def main():
                 own_text = ", %.1f in the channel's own run (%+.1f)" % (own_value, min(inside) - own_value)
             lines.append("  inside a channel: %.1f to %.1f over the copies%s" % (min(inside), max(inside), own_text))
         # The limits hold at SS. FF is reported, and a missing report fails at both.
-        latency = clock_latency(os.path.join(args.out, "flat_%s.rpt" % corner.lower()))
-        if latency is None:
-            failures.append("no core_clk latency in the %s report" % corner)
+        # Insertion is the latest arrival, and skew the spread of the arrivals in one analysis
+        # (late derates on both ends); the early-to-late spread is printed beside it.
+        report_path = os.path.join(args.out, "flat_%s.rpt" % corner.lower())
+        latency = clock_latency(report_path)
+        one = clock_latency(report_path, one_analysis=True)
+        if latency is None or one is None:
+            failures.append("no core_clk latency %sin the %s report"
+                            % ("" if latency is None else "in one analysis ", corner))
         else:
-            lines.append("  core_clk latency over every register: %.1f to %.1f, skew %.1f" % latency)
-            if corner == "SS" and latency[1] > args.max_insertion:
-                failures.append("core_clk insertion %.1f ps at SS over %.0f" % (latency[1], args.max_insertion))
-            if corner == "SS" and latency[2] > args.max_skew:
-                failures.append("core_clk skew %.1f ps at SS over %.0f" % (latency[2], args.max_skew))
+            lines.append("  core_clk latency over every register, early to late derates: %.1f to %.1f, spread %.1f"
+                         % latency)
+            lines.append("  core_clk latency over every register in one analysis: %.1f to %.1f, skew %.1f" % one)
+            if corner == "SS" and max(latency[1], one[1]) > args.max_insertion:
+                failures.append("core_clk insertion %.1f ps at SS over %.0f"
+                                % (max(latency[1], one[1]), args.max_insertion))
+            if corner == "SS" and one[2] > args.max_skew:
+                failures.append("core_clk skew %.1f ps at SS over %.0f" % (one[2], args.max_skew))
         if views:
             lines.append("  flat minus views: %+.1f" % (flat_worst - float(views["worst"][0])))
         final = final_report_slack(os.path.join(args.top_reports, "final_timing_%s.rpt" % corner.lower()))

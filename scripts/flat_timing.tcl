@@ -239,6 +239,31 @@ foreach {group count options} $groups {
 # Clock tree over both levels
 report_clock_skew -digits 1 >> $report
 report_clock_latency -digits 1 >> $report
+
+# Skew in one analysis
+# report_clock_latency above takes its earliest register with the early derates and its latest
+# with the late ones, so its skew holds the derates' spread too, which setup and hold already
+# count against the slack. Skew here is the spread of the registers' arrivals in one analysis:
+# each early derate of the grade constraints is set to its late value, so that every register's
+# arrival has the delays of its latest arrival, and the latency is reported again under a line
+# of its own. Insertion is the latest arrival in both reports.
+set handle [open constraints/grade.sdc]
+set grade [read $handle]
+close $handle
+set derates 0
+foreach line [split $grade \n] {
+  if {[regsub {^\s*set_timing_derate\s+-late\s+} $line {set_timing_derate -early } early]} {
+    eval $early
+    incr derates
+  }
+}
+if {!$derates} {
+  error "no late derate in constraints/grade.sdc"
+}
+set handle [open $report a]
+puts $handle "one-analysis clock latency: early derates set to the late ones ($derates settings)"
+close $handle
+report_clock_latency -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
 # Only the flat run is judged. The views run is there to compare with.
