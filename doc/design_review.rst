@@ -333,8 +333,11 @@ Findings
        early derate, latest on the late; missed); 96.7 ps with the late
        derate on both and 88.3 ps without derates (probe on the same
        inputs). The top's own registers came out at 516.6 to 570.8 ps
-       against channel registers up to 593.5 ps. Which reading the
-       specification's 100 ps means is open.
+       against channel registers up to 593.5 ps. The script now counts the
+       skew as the spread in one analysis, each late derate applied to the
+       early arrivals too (the early-to-late spread is derate pessimism
+       that the slack checks carry per path; doc/plan.rst, section Clock
+       and power budgets): on run 20's data 96.7 ps, within 100 ps.
    * - S16
      - Found by run 20's detailed route and routing ECO: the settings nets
        (``applied``) from the register file in the north band turn into the
@@ -346,8 +349,22 @@ Findings
        since the ECO could not add their repeaters.
      - high
      - Not fixed. Since commit ``569731e`` the routing ECO keeps M4 and M5
-       off the channels' corners and routes any marker's nets again, which
-       has not run. The cause is the corner's congestion: the register
+       off the channels' corners and routes any marker's nets again. A
+       fourth attempt, on run 20's routed database in a scratch folder,
+       put a repeater at the middle of each over-limit net's route before
+       the ECO's detailed route: 16 markers after 43 passes and two hours,
+       stopped; the ECO now lists these pins and does not repair them.
+       The over-limit nets are driven by inverters in the north band at
+       about (22 to 28, 636) um, just above channel 0's corner
+       (channel 0 spans 565.92 to 634.23 um), towards repeaters in the
+       west column at about (15, 597 to 617) um: 29 um apart, routed over
+       100 um (``applied[579]``: 3.6 kOhm, 23.4 fF, up to y = 660 um and out
+       to the die's west edge). Over the column's head the vertical wires
+       of 671 nets (540 of them ``applied``) cross on M3 (331), M5 (235)
+       and M7 (125), so the column is not full as a whole; the congestion is
+       local to the corner, where the channel's west edge pins
+       (``rate_value``, ``scan_en``, ``scan_in[7]``, ``scan_out[7]``,
+       ``rst_n``, 626 to 633 um) leave little room. The cause is the corner's congestion: the register
        file's settings bits for all eight channels leave the north band by
        the west column's head. Either the settings registers of channel 0
        move beside it, or the west column widens at its head, or channel
@@ -363,9 +380,38 @@ Findings
        swap only speeds up delay buffers on the capture clock, which these
        paths do not have.
      - high
-     - Not fixed. A hold margin of about 10 ps in the hold stage, or hold
-       repair in the routing ECO on the extracted routed database.
+     - The launch and capture registers share ``HCLK`` only up to the
+       register file's root: the ``applied_value`` registers are clocked
+       through their clock gate (``u_applied_gate``, about 30 ps) and a
+       buffer of their own, so their clock arrives about 42 ps after the
+       ``seed`` registers' and the short data path has to cover it. The
+       routing ECO now repairs hold on the extracted routed database
+       (commit ``a3cab7b``): an FF-only session lists every endpoint under
+       5 ps, and the SS session inserts one BUFx2 per 8 ps missing at the
+       register, unless setup would fall under 30 ps there. On run 20's
+       routed database (scratch folder) it buffered 139 endpoints, routed
+       278 nets again and ended without a marker.
      - sign-off ``slack`` check, routed timing at FF
+     - Open (run 20).
+   * - S18
+     - Found by run 20's top clock check: the trunk share on M6-M7 is 89.5%
+       (4,703 of 5,257 um), under the 90% target. Of the 554 um off those
+       layers, 282 um are on the clock gates' nets, 97 um on the trunk
+       (71 um of them on the spur to channel 4), 82 um on the delay chains,
+       73 um on the register groups and 18 um on ``HCLK``.
+     - medium
+     - Not fixed. The spur to channel 4 stands at the middle of its plain
+       channel, and there its global route's row (320.34 to 320.91 um)
+       lay on a VSS strap of M6 (320.43 to 320.72 um), so detailed routing
+       took 71 um of it down to M4. A change that sets each spur buffer in
+       the middle of the free space between two M6 strap pairs was tried
+       on run 20's placement in a scratch folder: the spur's row moved to
+       317.49 to 318.63 um, clear of the straps, and the tree route check
+       passed, but setup on global routes fell from +7.7 to -3.6 ps and
+       detailed routing ended on one marker at channel 0's abstract; its
+       routed trunk share was not measured. It did not go into run 21,
+       whose setup margin at SS was +0.5 ps in run 20.
+     - top clock check (``11_clock_tree.txt``)
      - Open (run 20).
 
 Review of the clock tree

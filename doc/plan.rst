@@ -395,10 +395,16 @@ Routed and extracted (run 20), the channel pins arrive at 331.5 to 348.3
 ps and the top's registers at 516.6 to 570.8 ps (top clock check). Flat
 timing puts every register of both levels at 433.2 to 593.5 ps at SS with
 the earliest on the early derate (0.95 on cells) and the latest on the late
-(1.10): 160.3 ps, which the flat timing script counts as the skew, so the
-derates' spread alone takes about 75 ps of the 100. With the late derate
-on both ends the spread is 96.7 ps, and 88.3 ps without derates. The
-insertion (593.5 ps) meets its 600 ps.
+(1.10): a spread of 160.3 ps, of which the derates' difference alone takes
+about 75 ps. That spread is not the skew between two registers: a path's
+launch and capture clocks share the tree up to their branch point, and
+the derates' difference is timing pessimism that the slack checks carry
+for each path. The flat timing script therefore counts the skew as the
+spread of register arrivals in one analysis, with each late derate of the
+grade's constraints applied to the early arrivals too: 496.8 to 593.5 ps,
+96.7 ps (run 20's data, same script). The insertion is the latest arrival
+on the late derate, 593.5 ps against 600 ps. The early-to-late spread is
+still printed, as information. Without derates the spread is 88.3 ps.
 
 The top's own registers that talk to channels (ingress repeaters, rate
 copies, collector stages) are balanced to the channels' mean register
