@@ -101,13 +101,20 @@ early-channel: $(CHANNEL)/stages/6_detail_place.odb
 
 # Full sign-off
 # Both levels from the checkout to GDS, the sign-off command on each, and the project's own checks.
-# Every step runs even when one before it fails, and the target fails if any step did.
-SIGNOFF_STEPS := channel-backend channel-signoff checks check-floorplan zander_hist-views \
-  zander_hist-backend zander_hist-signoff check-top-floorplan check-scan-shift-top check-slvt-top flat-timing drop-shares
+# Every step runs even when one before it fails, and the target fails if any step did. The top's
+# checks read databases and sign-off reports that are no prerequisites of theirs, so they run in a
+# second make after the first has built and signed off both levels: with -j2 in one make, the
+# checks of run 21 started before the top existed and failed on missing databases.
+SIGNOFF_BUILD_STEPS := channel-backend channel-signoff checks check-floorplan zander_hist-views \
+  zander_hist-backend zander_hist-signoff
+SIGNOFF_CHECK_STEPS := check-top-floorplan check-scan-shift-top check-slvt-top flat-timing drop-shares
+SIGNOFF_STEPS := $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS)
 
 .PHONY: signoff
 signoff:
-	$(MAKE) -k $(SIGNOFF_STEPS)
+	build_status=0; $(MAKE) -k $(SIGNOFF_BUILD_STEPS) || build_status=$$?; \
+	check_status=0; $(MAKE) -k $(SIGNOFF_CHECK_STEPS) || check_status=$$?; \
+	test $$build_status -eq 0 && test $$check_status -eq 0
 
 -include flow/zander_hist/top.mk
 -include mk/checks.mk
