@@ -370,7 +370,7 @@ Findings
        move beside it, or the west column widens at its head, or channel
        0's settings pins move off its corner.
      - sign-off ``electrical`` and ``routing`` checks of the top
-     - Open (run 20).
+     - Open (runs 20 and 21; run 21: the same four pins, 146.2 ps worst at SS).
    * - S17
      - Found by run 20's routed timing: hold at FF misses by up to 2.8 ps
        (TNS -16.1 ps) on ``HCLK`` paths inside the register file, from the
@@ -392,7 +392,9 @@ Findings
        routed database (scratch folder) it buffered 139 endpoints, routed
        278 nets again and ended without a marker.
      - sign-off ``slack`` check, routed timing at FF
-     - Open (run 20).
+     - Closed for the top's own timing in run 21: +4.8 ps at FF in the
+       top's routed timing and in sign-off (both modes), setup +0.7 ps,
+       no routing marker. Flat timing still misses on other paths (S19).
    * - S18
      - Found by run 20's top clock check: the trunk share on M6-M7 is 89.5%
        (4,703 of 5,257 um), under the 90% target. Of the 554 um off those
@@ -412,7 +414,23 @@ Findings
        routed trunk share was not measured. It did not go into run 21,
        whose setup margin at SS was +0.5 ps in run 20.
      - top clock check (``11_clock_tree.txt``)
-     - Open (run 20).
+     - Open (runs 20 and 21: 89.5%).
+   * - S19
+     - Found by run 21's flat timing: hold at FF misses by 2.3 ps on
+       ``scan_in[5]``, ``scan_in[6]`` and ``scan_in[4]`` into channel 0's
+       first scan flops, paths that the top's timing on the channel's
+       views puts at +4.8 ps (flat minus views -5.9 ps; run 20 had the same
+       -2.3 ps).
+     - medium
+     - Not fixed, and the cause below is reasoning that no probe has
+       confirmed yet. The channel's views carry no derate, while flat timing
+       applies the grade's late derate to the capture clock inside the
+       channel, so the views are optimistic for hold at the channel's
+       input pins. The routing ECO repairs to 5 ps on the views; its
+       target at a channel's input pins would have to cover the 6 to 7 ps,
+       or the list would have to come from the flat analysis.
+     - flat timing at FF
+     - Open (run 21).
 
 Review of the clock tree
 ------------------------

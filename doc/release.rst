@@ -29,14 +29,12 @@ did. ``make views`` stops when a database is not the one that its sign-off
 run judged, so the views always belong to the runs named in their
 manifest (``build/views/MANIFEST.tsv``).
 
-State after run 20
+State after run 21
 ------------------
 
 Release 1.0 has not been made. The channel is ready for it, the top is
-not. Run 20 built both levels from a clean checkout: the channel at
-``ab45ad6``, the top at ``1c517d5`` after two pulls of flow commits that
-changed no channel input (the record lists the steps, in
-``runs/20_top_route_balance.rst``).
+not. Run 21 built both levels from a clean checkout at ``47f8a23``
+(``runs/21_top_hold_eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -45,36 +43,35 @@ changed no channel input (the record lists the steps, in
      - Run
      - Result
    * - ``hist_channel`` sign-off
-     - 20 (clean checkout), twice
-     - SIGNOFF PASS, 28 checks, the figures of run 15
+     - 21 (clean checkout)
+     - SIGNOFF PASS, 28 checks, the figures of runs 15 and 20
    * - ``hist_channel`` ``--release``
-     - 20's databases
-     - SIGNOFF PASS, 28 checks
+     - 21's databases
+     - SIGNOFF PASS
    * - ``zander_hist`` sign-off
-     - 20
-     - SIGNOFF FAIL with 25 checks passed: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it
+     - 21
+     - SIGNOFF OPEN, 28 checks passed; ``electrical`` open under its
+       pending row (four settings nets over 100 ps at channel 0's corner)
    * - Flat timing
-     - 20
-     - setup +0.5 ps at SS, hold -2.8 ps at FF (missed); ``core_clk``
-       latency 433.2 to 593.5 ps, skew 160.3 ps as the script reads it
-       (missed), 96.7 ps with the late derate on both
+     - 21
+     - setup +0.7 ps at SS; hold -2.3 ps at FF on three scan inputs into
+       channel 0 (missed); ``core_clk`` insertion 593.6 ps and skew
+       96.7 ps (passed)
    * - Top clock check
-     - 20
+     - 21
      - trunk share 89.5% against 90%, 59.1 ps of clock transition at one
        clock gate against 50 ps (missed)
    * - Drop shares
-     - 20
-     - VDD 0.761% top and 0.644% channel, 1.050% summed; VSS 0.532%,
+     - 21
+     - VDD 0.764% top and 0.644% channel, 1.050% summed; VSS 0.532%,
        0.373% and 0.769% (passed)
-   * - Top floorplan, SLVT share
-     - 20
-     - passed (SLVT 7.3% top, 13.3% whole design)
-   * - Scan shift of the whole design
-     - 20
-     - passed, 10 chains, 4,224 clocks
+   * - Top floorplan, SLVT share, scan shift of the whole design
+     - 21
+     - passed (SLVT 7.2% top, 13.3% whole design; 10 chains, 4,224
+       clocks)
    * - ``zander_hist`` ``--release``, ``make views``
      -
-     - not run on run 20, since the top is not signed off
+     - not run on run 21, since the top is not signed off
 
 The top's open items are listed in ``signoff/pending`` and in the README.
 The hand-off files of runs 15 and 18 (``runs/18_views_manifest.tsv``) are

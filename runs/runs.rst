@@ -222,3 +222,14 @@ standard-cell area without taps and fill.
      - 0 markers after detailed route (5 at channel 0's corner from pass
        15 to 36)
      - 3,166.9
+   * - `21 <21_top_hold_eco.rst>`_
+     - ``47f8a23``
+     - both from a clean checkout; hold repaired by the routing ECO on
+       routed parasitics
+     - sign-off, channel SIGNOFF PASS, top SIGNOFF OPEN (electrical open)
+     - +0.7
+     - 0
+     - +4.8 (flat -2.3)
+     - 0
+     - 0 markers
+     - 3,177.0
