@@ -412,7 +412,14 @@ Findings
        passed, but setup on global routes fell from +7.7 to -3.6 ps and
        detailed routing ended on one marker at channel 0's abstract; its
        routed trunk share was not measured. It did not go into run 21,
-       whose setup margin at SS was +0.5 ps in run 20.
+       whose setup margin at SS was +0.5 ps in run 20. The same change on
+       run 21's placement (scratch folder): global route setup -3.6 ps,
+       hold +1.7 ps after the hold stage, and detailed routing again ended
+       on one marker (``applied[473]``), which the flow handed to the
+       routing ECO with the corner keep-outs; that ECO's route went from
+       821 markers after its first pass to 26 and ended on 7 (spacings to
+       channel 0's abstract), so the stage failed, as it should, and the
+       trunk share was not reached.
      - top clock check (``11_clock_tree.txt``)
      - Open (runs 20 and 21: 89.5%).
    * - S19
