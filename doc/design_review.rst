@@ -429,15 +429,20 @@ Findings
        views puts at +4.8 ps (flat minus views -5.9 ps; run 20 had the same
        -2.3 ps).
      - medium
-     - Not fixed, and the cause below is reasoning that no probe has
-       confirmed yet. The channel's views carry no derate, while flat timing
+     - The routing ECO now holds a channel's input pins to 16 ps on the
+       views instead of 5 ps (commit after run 21; the views put channel
+       0's scan inputs 7.5 to 9.7 ps above flat timing). Why the views
+       are optimistic there is reasoning that no probe has confirmed yet:
+       the channel's views carry no derate, while flat timing
        applies the grade's late derate to the capture clock inside the
        channel, so the views are optimistic for hold at the channel's
-       input pins. The routing ECO repairs to 5 ps on the views; its
-       target at a channel's input pins would have to cover the 6 to 7 ps,
-       or the list would have to come from the flat analysis.
+       input pins.
      - flat timing at FF
-     - Open (run 21).
+     - Closed in a scratch folder on run 21's detailed-route database, not
+       yet in a full run: the ECO delayed the eight scan inputs of channel
+       0 with 10 BUFx2 (and 139 register endpoints as before), routed 296
+       nets again with no marker, and flat timing passed at SS and FF
+       (hold +4.8 ps, into a channel +7.9 ps; setup +0.7 ps).
 
 Review of the clock tree
 ------------------------

@@ -102,6 +102,29 @@ What run 21 decided
   +4.8 ps: the repair targets 5 ps on views that are 6 to 7 ps optimistic
   for these pins (review case S19).
 
+After run 21: channel input pins in the hold ECO (scratch folder)
+------------------------------------------------------------------
+
+With the routing ECO's target at a channel's input pins raised to 16 ps
+(review case S19), the routing ECO, finish, routed timing and flat timing
+were run again on run 21's detailed-route database in a scratch folder,
+with the scripts of the working tree that became the next commit:
+
+- routing ECO: 147 endpoints, the eight ``scan_in`` pins of channel 0 among
+  them (10 BUFx2: two each on ``scan_in[5]`` at 5.83 ps and ``scan_in[6]``
+  at 7.40 ps, one on each of the rest), 296 nets routed again, no marker,
+  12 minutes;
+- routed timing: setup +0.7 ps at SS, hold +4.8 ps at FF, the same 4
+  transitions over 100 ps;
+- flat timing: PASS at SS and FF; hold +4.8 ps, into a channel +7.9 ps
+  (run 21: -2.3 ps); skew 96.7 ps, insertion 593.6 ps.
+
+The sign-off command was not run on that database.
+
+Also after run 21, the flat timing self-test passed on run 21's data,
+with its new case: a 50 ps skew limit failed as expected ("core_clk skew
+96.7 ps at SS over 50").
+
 Not run: the top's ``--release`` run (the top is not signed off) and
 ``make views``; the sign-off run was not made with ``--record``, so
 ``runs/signoff.csv`` still holds run 20's figures.

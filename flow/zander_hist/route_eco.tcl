@@ -29,6 +29,9 @@ set limit 95
 # hold buffers of run 20's FF report)
 set hold_target 5.0
 set hold_step 8.0
+# Hold target on a channel's input pins: the channel's view put channel 0's scan inputs 7.5 to
+# 9.7 ps above flat timing at FF (run 21, review case S19), so 5 ps plus 11 ps.
+set block_hold_target 16.0
 
 # Pins over the limit, from a session of its own that extracts and writes the SPEF
 set eco_list $top_build/stages/10_route_eco.txt
@@ -56,6 +59,7 @@ set ::env(HOLD_ECO_ODB) $top_build/stages/10_detail_route.odb
 set ::env(HOLD_ECO_SPEF) $::env(SLEW_ECO_SPEF)
 set ::env(HOLD_ECO_LIST) $hold_list
 set ::env(HOLD_ECO_TARGET) $hold_target
+set ::env(HOLD_ECO_BLOCK_TARGET) $block_hold_target
 exec openroad -no_init -no_splash -exit -threads 4 flow/zander_hist/hold_eco.tcl \
   > $top_build/stages/10_route_eco_hold.log 2>@1
 set handle [open $hold_list]
@@ -142,10 +146,12 @@ set eco_cells {}
 # is about 15 ps at SS) gets none, and is reported.
 set index 0
 foreach {pin slack} $hold_ends {
-  set count [expr {int(ceil(($hold_target - $slack) / $hold_step))}]
   if {[llength [get_pins -quiet $pin]] != 1} {
     error "route ECO: no single pin $pin"
   }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+  set on_block [[$inst getMaster] isBlock]
+  set count [expr {int(ceil((($on_block ? $block_hold_target : $hold_target) - $slack) / $hold_step))}]
   set setup [get_property [get_pins $pin] slack_max]
   if {![string is double -strict $setup]} {
     error "route ECO: no setup slack for $pin: $setup"
@@ -154,7 +160,18 @@ foreach {pin slack} $hold_ends {
     lappend eco_cells [format "hold %s %.2f ps: no delay, setup slack %.1f ps at SS" $pin $slack $setup]
     continue
   }
-  set location [inst_centre [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]]
+  # Beside a register, at its centre; at a channel's pin, on the pin's shape outside the
+  # channel, from where legalization takes the buffer to the nearest free site.
+  if {$on_block} {
+    set iterm [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
+    if {$iterm eq "NULL"} {
+      error "route ECO: no terminal for $pin"
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  } else {
+    set location [inst_centre $inst]
+  }
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -location $location \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
