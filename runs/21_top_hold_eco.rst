@@ -119,7 +119,15 @@ with the scripts of the working tree that became the next commit:
 - flat timing: PASS at SS and FF; hold +4.8 ps, into a channel +7.9 ps
   (run 21: -2.3 ps); skew 96.7 ps, insertion 593.6 ps.
 
-The sign-off command was not run on that database.
+The sign-off command ran on that database in the scratch folder, whose
+build tree held the channel's databases but not the channel's own
+sign-off run: SIGNOFF FAIL, 26 passed. ``slack`` (setup +0.7 ps, hold
++4.8 ps), ``routing`` and ``drc`` passed and ``electrical`` stayed open
+on the same pins. ``levels`` failed because no run of the channel's own
+had judged its GDS in that tree, and ``record`` failed on the power
+figure (4.52 mW, the top's cells without the channels, against the
+recorded 287.31 mW). Both follow from the scratch tree, and are not
+figures of the design; a full run is needed to sign off this change.
 
 Also after run 21, the flat timing self-test passed on run 21's data,
 with its new case: a 50 ps skew limit failed as expected ("core_clk skew
