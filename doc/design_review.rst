@@ -368,9 +368,32 @@ Findings
        file's settings bits for all eight channels leave the north band by
        the west column's head. Either the settings registers of channel 0
        move beside it, or the west column widens at its head, or channel
-       0's settings pins move off its corner.
+       0's settings pins move off its corner. A fifth attempt widened the
+       west column from 17 to 21 um (the east column from 23 to 19 um, every
+       channel 3.89 um east), on run 22's channel and synthesis in a
+       scratch folder: global route had no overflow, but its transition
+       list did not shrink (10 pins over 100 ps against run 22's 8; the
+       worst now 139.1 ps at the D pins of channel 0's rate copy, which
+       moved into the wider column head), and detailed routing still sat
+       on 6 markers after 29 passes, M4 to M6 spacings of ``applied`` nets
+       at channel 0's north-west corner 3.89 um further east; it was
+       stopped and not landed. The drivers of the over-limit nets are
+       ``INVx4`` after the settings registers' QN outputs at 22 to 28 um,
+       636 um, that is on the north band's first rows just above channel
+       0, east of the column: the 581 lines leave the band round the
+       channel's corner whatever the column's width. On run 22's global
+       routes, sizing those drivers up to ``INVx13`` (SLVT) brought three
+       of the five nets over 100 ps under it (70.6 to 89.5 ps) but left
+       ``applied[579]`` at 110.1 ps, whose wire alone sets most of its
+       transition (probe in a scratch session, not landed). A placement
+       region above the west column for the ``applied_value`` registers,
+       their clock gates and the lines' drivers took 2,070 cells by the
+       floorplan's neighbour vote (90% of its area) and was stopped in
+       placement. What is left: a smaller such region that takes only the
+       registers and their inverters, or settings registers beside their
+       channel.
      - sign-off ``electrical`` and ``routing`` checks of the top
-     - Open (runs 20 and 21; run 21: the same four pins, 146.2 ps worst at SS).
+     - Open (runs 20, 21 and 22; run 21: the same four pins, 146.2 ps worst at SS).
    * - S17
      - Found by run 20's routed timing: hold at FF misses by up to 2.8 ps
        (TNS -16.1 ps) on ``HCLK`` paths inside the register file, from the
@@ -421,7 +444,7 @@ Findings
        channel 0's abstract), so the stage failed, as it should, and the
        trunk share was not reached.
      - top clock check (``11_clock_tree.txt``)
-     - Open (runs 20 and 21: 89.5%).
+     - Open (runs 20, 21 and 22: 89.5%).
    * - S19
      - Found by run 21's flat timing: hold at FF misses by 2.3 ps on
        ``scan_in[5]``, ``scan_in[6]`` and ``scan_in[4]`` into channel 0's
@@ -438,11 +461,12 @@ Findings
        channel, so the views are optimistic for hold at the channel's
        input pins.
      - flat timing at FF
-     - Closed in a scratch folder on run 21's detailed-route database, not
-       yet in a full run: the ECO delayed the eight scan inputs of channel
-       0 with 10 BUFx2 (and 139 register endpoints as before), routed 296
-       nets again with no marker, and flat timing passed at SS and FF
-       (hold +4.8 ps, into a channel +7.9 ps; setup +0.7 ps).
+     - Closed in run 22 (clean checkout at ``29d8cec``): the ECO delayed
+       the eight scan inputs of channel 0 with 10 BUFx2 (and 139 register
+       endpoints as before), routed 296 nets again with no marker, and
+       flat timing passed at SS and FF (hold +4.8 ps, into a channel
+       +7.9 ps; setup +0.7 ps), as it had in a scratch folder on run 21's
+       database.
 
 Review of the clock tree
 ------------------------

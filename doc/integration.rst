@@ -141,41 +141,43 @@ insertion. The clock driver at the pin must keep the transition within
    * - Clock
      - Corner
      - Mean arrival at the top's port registers (ps)
-     - Spread of the port registers about it (ps)
+     - Largest distance of a port register from that mean (ps)
    * - ``core_clk``
      - SS
-     - 440.7
-     - 39.6
+     - 499.7
+     - 22.0
    * - ``core_clk``
      - TT
-     - 352.5
-     - 28.7
+     - 394.0
+     - 17.7
    * - ``core_clk``
      - FF
-     - 300.8
-     - not reported
+     - 331.6
+     - 15.3
    * - ``HCLK``
      - SS
-     - 200.7
-     - 25.9
+     - 201.6
+     - 26.5
    * - ``HCLK``
      - TT
-     - 147.0
-     - 18.5
+     - 147.8
+     - 19.1
    * - ``HCLK``
      - FF
-     - 117.1
-     - not reported
+     - 117.9
+     - 15.2
 
-These are the sign-off run's figures for run 18 (``clocks`` check, ``func``
-mode); run 20's sign-off ``clocks`` check passed as well, with its figures in ``runs/signoff.csv``. Over every register of both levels,
-flat timing of run 20 gives a ``core_clk`` latency of 433.2 to 593.5 ps at
-SS (earliest on the early derate, latest on the late) and 289.8 to 389.5
-ps at FF; with the late derate on both, the SS spread is 96.7 ps (run 18:
-204.0 ps by the first reading). In run 20 the channel clock pins take the
-clock 331.5 to 348.3 ps after ``core_clk`` and the top's own registers
-516.6 to 570.8 ps (top clock check, SS). The die sees only the port
-registers' arrival, which the table gives.
+These are the sign-off run's figures for run 22 (``clocks`` check, ``func``
+mode; 194 ``core_clk`` and 1,393 ``HCLK`` port registers, none over the
+47.15 ps and 125 ps that the grade allows). Over every register of both
+levels, flat timing of run 22 gives a ``core_clk`` latency of 496.9 to
+593.6 ps at SS in one analysis (skew 96.7 ps, with each late derate
+applied to the early arrivals too; 433.3 to 593.6 ps from the early to the
+late derate) and 330.8 to 389.5 ps at FF. In run 22 the channel clock pins
+take the clock 331.5 to 348.3 ps after ``core_clk`` and the top's own
+registers 516.6 to 570.8 ps (top clock check, SS); inside a channel the
+tree takes 199.7 to 257.5 ps more (channel clock check). The die sees only
+the port registers' arrival, which the table gives.
 
 The Liberty views of the block are written with propagated clocks, so
 their arcs already hold this insertion. A die-level timing run on them
@@ -415,14 +417,14 @@ die keeps what the two levels leave.
      - Static drop, VDD / VSS (%)
      - Share (%)
    * - ``hist_channel``, each
-     - 35.35 (run 15)
+     - 35.35 (run 22)
      - 50.5
-     - 0.644 / 0.373 (run 15)
+     - 0.644 / 0.373 (run 22)
      - 1.0
    * - ``zander_hist``, channels included
-     - 287.1 (run 18)
+     - 287.3 (run 22)
      - 410
-     - 1.132 / 1.111 (run 18)
+     - 1.132 / 1.111 (run 22)
      - 1.5
    * - Left for the die
      - 
@@ -434,7 +436,7 @@ The drops are the sign-off runs' worst figures. The top's lie at channel
 supply pins, so the sum of the two levels' worst figures is an upper bound.
 The project's drop-share check, which feeds the channel at its own pins and
 reads the top's drop at the channel pins, gives 1.050% on VDD and 0.769% on
-VSS summed (run 18).
+VSS summed (run 22).
 
 Power is taken on the bench's workload run at TT, the register file
 counted at 3 mW a macro.
@@ -561,24 +563,22 @@ Open items
    * - Item
      - State
    * - Top sign-off
-     - Run 20 (clean checkout) is SIGNOFF FAIL with 25 checks passed: hold at FF in the ``slack`` check misses, and the ``routing`` check failed only on run 18's pending row, which had nothing left under it. Hold at FF misses by 2.8 ps
-       on the register file's ``HCLK`` paths from ``seed`` to
-       ``applied_value``; four settings nets at channel 0's north-west
-       corner stay over 100 ps of transition (worst 146.2 ps in the top's
-       own routed timing). The routing check passed with no marker.
-   * - Clock skew over both levels
-     - 160.3 ps at SS in flat timing as the project's script reads it
-       (early against late derate), 96.7 ps with the late derate on both
-       (run 20).
+     - Run 22 (release 1.0, clean checkout at ``29d8cec``) is SIGNOFF
+       OPEN with 28 checks passed: four settings nets at channel 0's
+       north-west corner stay over 100 ps of transition (worst 146.2 ps at
+       SS, 124.6 ps at FF), inside the top, under the pending row of
+       review case S16. Setup +0.7 ps at SS and hold +4.8 ps at FF in
+       sign-off and in flat timing; no routing marker, no DRC.
    * - Top clock check
      - Trunk share on M6-M7 89.5% against 90%, and 59.1 ps of clock
        transition at the register file's channel 7 settings clock gate
-       (run 20).
+       (run 22). The sign-off ``clocks`` check, which the die's balance
+       rests on, passed.
    * - Views
-     - ``make views`` wrote 32 files from the databases of runs 15 and 18
-       (manifest excerpt in ``runs/18_views_manifest.tsv``). The top's
-       abstract gives VDD and VSS each of their 27 M9 straps as pin shapes.
-       The manifest names the top's run as SIGNOFF FAIL, so these views
-       are for trial integration only.
+     - ``make views`` wrote 32 files from run 22's databases (manifest
+       excerpt in ``runs/22_views_manifest.tsv``). The manifest names the
+       top's run as SIGNOFF OPEN: the views carry the open transitions
+       above. Nothing reads the top's own LEF and Liberty views, and no
+       run judges either Liberty view against its layout.
    * - Bump sites
      - Assumed, not yet confirmed by the die's bump map.

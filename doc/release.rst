@@ -29,51 +29,92 @@ did. ``make views`` stops when a database is not the one that its sign-off
 run judged, so the views always belong to the runs named in their
 manifest (``build/views/MANIFEST.tsv``).
 
-State after run 21
-------------------
+Release 1.0
+-----------
 
-Release 1.0 has not been made. The channel is ready for it, the top is
-not. Run 21 built both levels from a clean checkout at ``47f8a23``
-(``runs/21_top_hold_eco.rst``).
+Release 1.0 is run 22 (``runs/22_release.rst``): a clone of commit
+``29d8cec`` with an empty build folder, built and checked by the
+procedure above. **The top is not signed off.** Release 1.0 goes on from
+run 22's routed databases, with every miss on the pending list
+(``signoff/pending``) and in the README. The project's documents and
+records were brought up to date with run 22's figures in the commit that
+carries this section; the design, constraints and flow are those of
+``29d8cec``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level or check
-     - Run
-     - Result
+     - Result in run 22
    * - ``hist_channel`` sign-off
-     - 21 (clean checkout)
-     - SIGNOFF PASS, 28 checks, the figures of runs 15 and 20
+     - SIGNOFF PASS, 28 checks passed (setup +74.5 ps, hold +10.4 ps,
+       35.35 mW)
    * - ``hist_channel`` ``--release``
-     - 21's databases
-     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks passed
    * - ``zander_hist`` sign-off
-     - 21
      - SIGNOFF OPEN, 28 checks passed; ``electrical`` open under its
-       pending row (four settings nets over 100 ps at channel 0's corner)
-   * - Flat timing
-     - 21
-     - setup +0.7 ps at SS; hold -2.3 ps at FF on three scan inputs into
-       channel 0 (missed); ``core_clk`` insertion 593.6 ps and skew
-       96.7 ps (passed)
+       pending row (four settings nets over 100 ps at channel 0's corner,
+       146.2 ps worst at SS); setup +0.7 ps, hold +4.8 ps, 287.32 mW
+   * - ``zander_hist`` ``--release``
+     - not passed: its ``electrical`` check failed (under ``--release`` a
+       pending row does not count); the rest of the run was still going
+       when this was written
+   * - ``--record``
+     - channel recorded (SIGNOFF PASS, ``runs/signoff.csv`` unchanged for
+       it); the top's ``--record`` run was still going when this was
+       written, so ``runs/signoff.csv`` holds run 20's top figures
+   * - Flat timing across both levels
+     - PASS at SS and FF: setup +0.7 ps, hold +4.8 ps; ``core_clk``
+       insertion 593.6 ps, skew 96.7 ps
    * - Top clock check
-     - 21
-     - trunk share 89.5% against 90%, 59.1 ps of clock transition at one
-       clock gate against 50 ps (missed)
-   * - Drop shares
-     - 21
-     - VDD 0.764% top and 0.644% channel, 1.050% summed; VSS 0.532%,
-       0.373% and 0.769% (passed)
-   * - Top floorplan, SLVT share, scan shift of the whole design
-     - 21
-     - passed (SLVT 7.2% top, 13.3% whole design; 10 chains, 4,224
-       clocks)
-   * - ``zander_hist`` ``--release``, ``make views``
-     -
-     - not run on run 21, since the top is not signed off
+     - FAIL: trunk share 89.5% against 90%, 59.1 ps of clock transition
+       at one clock gate against 50 ps
+   * - Drop shares, top floorplan, SLVT shares, scan shift, reset X,
+       four-pocket proof
+     - PASS
+   * - ``make views``
+     - 32 files from run 22's databases (channel judged SIGNOFF PASS, top
+       SIGNOFF OPEN), manifest at commit ``29d8cec``
 
-The top's open items are listed in ``signoff/pending`` and in the README.
-The hand-off files of runs 15 and 18 (``runs/18_views_manifest.tsv``) are
-older than the views written through SPEF (commit ``f3ce7cf``), and were
-for trial integration only.
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make views`` writes them into ``build/views`` with ``MANIFEST.tsv``,
+which names for each file its level, kind, corner or mode, the database it
+came from, the sign-off run that judged that database with its verdict, the
+commit, and what else checks the file. An excerpt of run 22's manifest is
+``runs/22_views_manifest.tsv``.
+
+- GDS of both levels, the top with the eight channels merged in;
+- LEF abstracts of ``hist_channel`` and ``zander_hist``;
+- Liberty timing models of both levels at SS, TT and FF, each written in a
+  session of its own from an SDC without a driving cell;
+- Verilog netlists of both levels: the final netlist with scan, and the
+  netlist with supply pins (``.pg.v``) that the sign-off writes from the
+  database its LVS held the GDS to (doc/integration.rst, section Views);
+- SPEF of the channel (one extraction rule set) and of the top at SS and
+  FF;
+- SDC of both levels for ``func`` and ``shift`` at each corner, as the
+  sign-off runs read them;
+- the grade set-up script and the grade it writes.
+
+The top's views carry its SIGNOFF OPEN verdict in the manifest. They are
+the release's views, with the open transitions of review case S16 inside
+the top; the die integrator takes them with that miss.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The top is not signed off: four settings nets at channel 0's north-west
+  corner over 100 ps of transition (S16; five attempts, the cause found
+  but not removed).
+- The top's own clock check misses its trunk share (89.5%, S18) and the
+  transition at one ``HCLK`` clock gate (59.1 ps), both at the same
+  crowded corner of the north band or on its straps.
+- The top's detailed route clears the five markers at channel 0's corner
+  only late (about pass 34 of run 22), and the marker hand-off to the
+  routing ECO, which would take over otherwise, has not converged in its
+  one trial.
+- The register files have a typical-only model; their timing and power are
+  estimates.
+- The further weaknesses of the README's list stand.

@@ -233,3 +233,14 @@ standard-cell area without taps and fill.
      - 0
      - 0 markers
      - 3,177.0
+   * - `22 <22_release.rst>`_
+     - ``29d8cec``
+     - both from a clean checkout; release run (``--record``,
+       ``--release``, ``make views``)
+     - sign-off, channel SIGNOFF PASS, top SIGNOFF OPEN (electrical open)
+     - +0.7
+     - 0
+     - +4.8 (flat +4.8)
+     - 0
+     - 0 markers
+     - 3,177.7
