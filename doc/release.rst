@@ -56,13 +56,13 @@ carries this section; the design, constraints and flow are those of
        pending row (four settings nets over 100 ps at channel 0's corner,
        146.2 ps worst at SS); setup +0.7 ps, hold +4.8 ps, 287.32 mW
    * - ``zander_hist`` ``--release``
-     - not passed: its ``electrical`` check failed (under ``--release`` a
-       pending row does not count); the rest of the run was still going
-       when this was written
+     - SIGNOFF FAIL, 28 checks passed; ``electrical`` failed, since under
+       ``--release`` a pending row does not count
    * - ``--record``
-     - channel recorded (SIGNOFF PASS, ``runs/signoff.csv`` unchanged for
-       it); the top's ``--record`` run was still going when this was
-       written, so ``runs/signoff.csv`` holds run 20's top figures
+     - both levels recorded into ``runs/signoff.csv`` (channel SIGNOFF
+       PASS, unchanged figures; top SIGNOFF OPEN, 27 passed, with its setup
+       +0.7 ps, hold +4.8 ps, 287.32 mW and 3,177.7 um2 in place of run
+       20's)
    * - Flat timing across both levels
      - PASS at SS and FF: setup +0.7 ps, hold +4.8 ps; ``core_clk``
        insertion 593.6 ps, skew 96.7 ps

@@ -68,6 +68,15 @@ Results
        (0), LVS, clocks (16 of 16), ir (1.13%), routing (0 violations),
        levels and record PASS; 287.32 mW; 20,567 placed cells, 3,177.7
        um2 of cells
+   * - ``zander_hist`` ``--record`` and ``--release``
+     - ``--record``: SIGNOFF OPEN, 27 passed, ``electrical`` open; the
+       top's rows of ``runs/signoff.csv`` now hold run 22's figures
+       (setup +0.722 ps, hold +4.76 ps, 287.322 mW, 3,177.73 um2).
+       ``--release``: SIGNOFF FAIL, 28 passed, ``electrical`` failed
+   * - ``make views``
+     - 32 files in ``build/views``, manifest at commit ``29d8cec`` naming
+       the channel's run SIGNOFF PASS and the top's SIGNOFF OPEN
+       (excerpt ``22_views_manifest.tsv``)
    * - top clock check (``11_clock_tree.txt``)
      - FAIL, the only step of ``make signoff`` that failed: trunk share
        89.5% on M6-M7, clock transition 59.1 ps at
