@@ -273,6 +273,43 @@ puts "clock groups: [dict size $groups], tree nets: [llength $tree_nets]"
 
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+
+# HCLK leaf buffers beside their loads
+# The tree builder left every HCLK leaf buffer beside the level-1 buffer that drives it, at 41 to
+# 58 um in the north band, while the four clock gates that each drives stand up to 37 um further
+# west (run 22's clock tree stage). The leaf net to gen_settings[7]'s applied gate then ran 72 um
+# round channel 0's north-west corner, and that gate's clock pin reached 59.1 ps at SS against
+# the 50 ps limit. Each leaf buffer whose loads' centre stands more than 5 um away moves there,
+# and the level-1 nets that now reach it are tree nets, routed on M6 and M7.
+set leaf_moves 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_HCLK [$net getName]]} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [centre [[$iterm getInst] getBBox]]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach point $loads {
+    set x [expr {$x + [lindex $point 0] / [llength $loads]}]
+    set y [expr {$y + [lindex $point 1] / [llength $loads]}]
+  }
+  lassign [centre [$driver getBBox]] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 5.0} {
+    set box [$driver getBBox]
+    $driver setLocation [expr {round($x * $dbu - [$box getDX] / 2.0)}] [expr {round($y * $dbu - [$box getDY] / 2.0)}]
+    incr leaf_moves
+  }
+}
+puts "HCLK leaf buffers moved to their loads: $leaf_moves"
 detailed_placement
 
 # Channel pin balance
