@@ -9,13 +9,13 @@
 # marker remains on them the stage stops. A database without such an endpoint or marker passes
 # through unchanged.
 #
-# The pins over the ECO's transition limit at SS are listed and reported here, but get no
-# repeater: on run 20's database the listed nets were the settings nets that detour round
-# channel 0's north-west corner (one of 29 um between its pins routed over 100 um, 3.6 kohm and
-# 23 fF), and repeaters there left the router with markers at that corner twice: 5 after 16
-# passes (resizer's repair_design, run 20), and 16 after 43 passes and two hours (a repeater at
-# the middle of each net, first trial of run 21, stopped). The finish stage swaps their drivers
-# to SLVT, and what remains is open (review case S16).
+# The pins over the ECO's transition limit at SS (95 ps) are listed here, and the driver of each
+# pin over the sign-off limit (100 ps) is sized up, but none gets a repeater: on run 20's database
+# the listed nets were the settings nets that detour round channel 0's north-west corner (one of
+# 29 um between its pins routed over 100 um, 3.6 kohm and 23 fF), and repeaters there left the
+# router with markers at that corner twice: 5 after 16 passes (resizer's repair_design, run 20),
+# and 16 after 43 passes and two hours (a repeater at the middle of each net, first trial of run
+# 21, stopped). The finish stage swaps the listed drivers to SLVT (review case S16).
 
 source flow/zander_hist/libraries.tcl
 source flow/zander_hist/route_abstract.tcl
@@ -25,6 +25,8 @@ set_thread_count 8
 set reports $top_build/reports
 file mkdir $reports
 set limit 95
+# The sign-off transition limit at SS in ps: a driver of a pin over it is sized up below.
+set signoff_limit 100.0
 # Hold target at FF in ps, and the delay of one BUFx2 on a short net at FF (9.4 to 10.0 ps on the
 # hold buffers of run 20's FF report)
 set hold_target 5.0
@@ -45,9 +47,13 @@ exec openroad -no_init -no_splash -exit -threads 4 flow/zander_hist/slew_eco.tcl
   > $top_build/stages/10_route_eco_list.log 2>@1
 set handle [open $eco_list]
 set listed 0
+set over_limit {}
 foreach line [split [read $handle] \n] {
   if {[llength $line] == 3 && [string is double -strict [lindex $line 2]]} {
     incr listed
+    if {[lindex $line 2] > $signoff_limit} {
+      lappend over_limit $line
+    }
   }
 }
 close $handle
@@ -88,15 +94,15 @@ close $handle
 
 read_db $top_build/stages/10_detail_route.odb
 set block [ord::get_db_block]
-if {!$held && ![llength $marker_nets]} {
-  puts "route ECO: no endpoint under $hold_target ps, database unchanged ($listed pins over $limit ps, not repaired here)"
+if {!$held && ![llength $marker_nets] && ![llength $over_limit]} {
+  puts "route ECO: no endpoint under $hold_target ps, database unchanged ($listed pins over $limit ps, none over $signoff_limit ps)"
   set handle [open $top_build/stages/10_route_eco.status w]
-  puts $handle "not needed: no hold endpoint under $hold_target ps, no marker; $listed pins over $limit ps, not repaired here"
+  puts $handle "not needed: no hold endpoint under $hold_target ps, no marker; $listed pins over $limit ps, none over $signoff_limit ps"
   close $handle
   write_db $top_build/stages/10_route_eco.odb
   exit
 }
-puts "route ECO: $held hold endpoints under $hold_target ps, [llength $marker_nets] nets with routing markers; $listed pins over $limit ps, not repaired here"
+puts "route ECO: $held hold endpoints under $hold_target ps, [llength $marker_nets] nets with routing markers; $listed pins over $limit ps, [llength $over_limit] of them over $signoff_limit ps"
 
 read_corner SS
 use_routing_abstract SS
@@ -179,10 +185,44 @@ foreach {pin slack} $hold_ends {
   }
   lappend eco_cells [format "hold %s %.2f ps: %d BUFx2" $pin $slack $count]
 }
+# Transition: the driver of each pin over the sign-off limit, an inverter or a buffer, goes to the
+# strongest of its kind. On run 22's global routes, INVx13 took three of the five settings nets
+# over 100 ps under it (probe in a scratch session); a repeater on such a net left the router with
+# markers at channel 0's corner twice (above), while a stronger driver only moves the driver and
+# routes its two nets again. Any other driver is reported and left as it is.
+set sized 0
+foreach line $over_limit {
+  lassign $line driver pin slew
+  set cells [get_cells -quiet $driver]
+  if {[llength $cells] != 1} {
+    error "route ECO: no single driver $driver for $pin"
+  }
+  set inst [sta::sta_to_db_inst $cells]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^INVx} $master]} {
+    set strong INVx13_ASAP7_75t_L
+  } elseif {[regexp {^BUFx} $master]} {
+    set strong BUFx16f_ASAP7_75t_L
+  } else {
+    lappend eco_cells [format "transition %s %.1f ps: driver %s (%s) not sized" $pin $slew $driver $master]
+    continue
+  }
+  if {[string match [string map {_ASAP7_75t_L ""} $strong]_* $master]} {
+    lappend eco_cells [format "transition %s %.1f ps: driver %s already %s" $pin $slew $driver $master]
+    continue
+  }
+  if {![$inst swapMaster [[ord::get_db] findMaster $strong]]} {
+    error "route ECO: $driver could not take $strong"
+  }
+  incr sized
+  lappend eco_cells [format "transition %s %.1f ps: driver %s %s -> %s" $pin $slew $driver $master $strong]
+}
+puts "route ECO: $sized drivers of [llength $over_limit] pins over $signoff_limit ps sized up"
+
 set handle [open $reports/10_route_eco_cells.txt w]
 puts $handle [join $eco_cells \n]
 close $handle
-puts "route ECO: [llength $eco_cells] hold endpoints, listed in $reports/10_route_eco_cells.txt"
+puts "route ECO: [llength $eco_cells] hold endpoints and sized drivers, listed in $reports/10_route_eco_cells.txt"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -275,7 +315,7 @@ if {$markers} {
   file copy -force $top_build/stages/10_detail_route.odb $top_build/stages/10_route_eco.odb
   exit
 }
-puts $handle "used: $held hold endpoints under $hold_target ps and [llength $marker_nets] nets with routing markers, [dict size $changed] nets routed again, no marker; $listed pins over $limit ps, not repaired here"
+puts $handle "used: $held hold endpoints under $hold_target ps, [llength $marker_nets] nets with routing markers and $sized drivers sized for [llength $over_limit] pins over $signoff_limit ps, [dict size $changed] nets routed again, no marker; $listed pins over $limit ps listed"
 close $handle
 global_connect
 write_db $top_build/stages/10_route_eco.odb
