@@ -25,8 +25,10 @@ set_thread_count 8
 set reports $top_build/reports
 file mkdir $reports
 set limit 95
-# The sign-off transition limit at SS in ps: a driver of a pin over it is sized up below.
+# The sign-off transition limit at SS in ps: a driver of a pin over it is sized up below, unless
+# the stage runs again without sizing (ROUTE_ECO_SIZING=0, below).
 set signoff_limit 100.0
+set sizing [expr {![info exists ::env(ROUTE_ECO_SIZING)] || $::env(ROUTE_ECO_SIZING)}]
 # Hold target at FF in ps, and the delay of one BUFx2 on a short net at FF (9.4 to 10.0 ps on the
 # hold buffers of run 20's FF report)
 set hold_target 5.0
@@ -191,7 +193,7 @@ foreach {pin slack} $hold_ends {
 # markers at channel 0's corner twice (above), while a stronger driver only moves the driver and
 # routes its two nets again. Any other driver is reported and left as it is.
 set sized 0
-foreach line $over_limit {
+foreach line [expr {$sizing ? $over_limit : {}}] {
   lassign $line driver pin slew
   set cells [get_cells -quiet $driver]
   if {[llength $cells] != 1} {
@@ -292,6 +294,48 @@ if {[llength $marker_nets]} {
 }
 detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1 -droute_end_iter 24
 set markers [count_route_markers $reports/10_route_eco_drc.rpt]
+
+# Marker repair
+# The first run of this stage with sized drivers ended on one marker (run 23): an M4 wire end of
+# a resized settings net 0.061 um outside channel 0's west edge, between two of the channel's pin
+# tracks, against the channel's abstract. The nets of the markers lose their wires and are
+# routed once more with their layer kept out over each marker's box and 0.1 um round it, so that
+# the router takes another track or end there.
+if {$markers} {
+  set spots {}
+  set handle [open $reports/10_route_eco_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 name]} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      if {$layer eq "NULL"} {
+        error "route ECO: unknown layer $name in $reports/10_route_eco_drc.rpt"
+      }
+      lappend spots [odb::dbObstruction_create $block $layer [expr {round(($x1 - 0.1) * $dbu)}] \
+        [expr {round(($y1 - 0.1) * $dbu)}] [expr {round(($x2 + 0.1) * $dbu)}] [expr {round(($y2 + 0.1) * $dbu)}]]
+    }
+  }
+  close $handle
+  set repair_nets [route_marker_nets $reports/10_route_eco_drc.rpt]
+  foreach name $repair_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route ECO: no net $name from the ECO's markers"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route ECO: $markers markers, [llength $repair_nets] nets routed again with [llength $spots] marker keep-outs"
+  file copy -force $reports/10_route_eco_drc.rpt $reports/10_route_eco_first_drc.rpt
+  detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1 -droute_end_iter 24
+  set markers [count_route_markers $reports/10_route_eco_drc.rpt]
+  foreach spot $spots {
+    odb::dbObstruction_destroy $spot
+  }
+}
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
@@ -306,6 +350,19 @@ if {$markers && [llength $marker_nets]} {
   puts $handle "failed: $markers markers after the routing ECO, see $reports/10_route_eco_drc.rpt"
   close $handle
   error "route ECO left $markers markers on a database that detailed routing had left with markers"
+}
+if {$markers && $sized} {
+  # With sized drivers the stage runs again without sizing, in a session of its own, which
+  # writes the stage's database, status and reports; this attempt's database and markers stay
+  # beside them.
+  write_db $top_build/stages/10_route_eco.sized_markers.odb
+  file copy -force $reports/10_route_eco_drc.rpt $reports/10_route_eco_sized_drc.rpt
+  close $handle
+  puts "route ECO: $markers markers with $sized sized drivers; the stage runs again without sizing"
+  set ::env(ROUTE_ECO_SIZING) 0
+  exec openroad -no_init -no_splash -exit -threads 8 flow/zander_hist/route_eco.tcl \
+    > $top_build/stages/10_route_eco_unsized.log 2>@1
+  exit
 }
 if {$markers} {
   write_db $top_build/stages/10_route_eco.markers.odb
