@@ -391,9 +391,26 @@ Findings
        floorplan's neighbour vote (90% of its area) and was stopped in
        placement. What is left: a smaller such region that takes only the
        registers and their inverters, or settings registers beside their
-       channel.
+       channel. Sixth attempt (run 23, ``runs/23_top_closure.rst``): the
+       cell area in 10 x 4 um windows just above channel 0's corner was
+       85 to 94% after run 22's hold stage, the register file packed into
+       the corner while the north band east of 60 um stood under 10%.
+       Global placement at a density of 0.45 instead of 0.60 keeps those
+       windows under 67% after the clock tree; global route's repair then
+       left one ``applied`` net over 100 ps instead of five, setup +21.4 ps
+       instead of +7.7, and detailed routing ended clean after about ten
+       passes instead of 35. Routed and extracted, five pins on three
+       ``applied`` nets stayed over 100 ps (104.4 to 116.1 ps), their
+       drivers ``INVx2`` and ``INVx4`` still at the corner. Seventh
+       attempt (run 23): the routing ECO sizes each such driver up to
+       ``INVx13``; its first route ended on one marker (an M4 wire end of
+       ``applied[640]`` against channel 0's abstract, 0.061 um outside its
+       west edge between two pin tracks), and the ECO now routes the nets
+       of its markers once more with a keep-out over each marker, and runs
+       again without sizing if markers remain.
      - sign-off ``electrical`` and ``routing`` checks of the top
-     - Open (runs 20, 21 and 22; run 21: the same four pins, 146.2 ps worst at SS).
+     - Open (runs 20, 21 and 22; run 21: the same four pins, 146.2 ps worst at SS;
+       run 23: see its record).
    * - S17
      - Found by run 20's routed timing: hold at FF misses by up to 2.8 ps
        (TNS -16.1 ps) on ``HCLK`` paths inside the register file, from the
@@ -442,9 +459,22 @@ Findings
        routing ECO with the corner keep-outs; that ECO's route went from
        821 markers after its first pass to 26 and ended on 7 (spacings to
        channel 0's abstract), so the stage failed, as it should, and the
-       trunk share was not reached.
+       trunk share was not reached. Run 23 keeps the spur where it is and
+       keeps the router off the straps instead: while the tree nets are
+       routed alone, each M6 and M7 strap is kept out 0.3 um further on
+       its own layer (the wide wire's width and spacing with some margin),
+       so no tree net's guide runs along a strap (congestion is allowed at
+       the 12 pins that stand under such a keep-out). On run 23's detailed
+       route the trunk share was 91.0% (481.7 of 5,374.9 um off M6-M7, read
+       with the clock check's own walk in a scratch session). The same
+       check's clock gate transition (59.1 ps at
+       ``gen_settings[7].u_applied_gate.u_icg/CLK``) came from the tree
+       builder's HCLK leaf buffers, all 14 left at 41 to 58 um beside their
+       level-1 buffer while their clock gates stood up to 37 um further
+       west; the clock tree stage now moves each leaf buffer more than 5
+       um from its loads' centre to that centre (14 moved in run 23).
      - top clock check (``11_clock_tree.txt``)
-     - Open (runs 20, 21 and 22: 89.5%).
+     - Open (runs 20, 21 and 22: 89.5%); run 23: see its record.
    * - S19
      - Found by run 21's flat timing: hold at FF misses by 2.3 ps on
        ``scan_in[5]``, ``scan_in[6]`` and ``scan_in[4]`` into channel 0's

@@ -244,3 +244,15 @@ standard-cell area without taps and fill.
      - 0
      - 0 markers
      - 3,177.7
+   * - `23 <23_top_closure.rst>`_
+     - ``af1bc5f`` to ``b9d0ab1``
+     - top from global placement in run 22's clean clone: density 0.45,
+       HCLK leaf buffers moved, strap keep-outs for the tree route,
+       routing ECO sizing drivers
+     - routing ECO (running)
+     - +21.4 (global route)
+     - 0
+     - -6.5 (hold stage)
+     - 0
+     - 0 markers after detailed route; the first ECO ended on 1
+     -

@@ -1,0 +1,116 @@
+Run 23: the top's corner, clock gate transition and trunk share
+================================================================
+
+Question
+--------
+
+Run 22 left the top SIGNOFF OPEN on ``electrical`` (four settings nets at
+channel 0's north-west corner over 100 ps at SS) and its own clock check
+failing on the trunk share (89.5%) and one clock gate's transition (59.1
+ps). Do a lower placement density in the north band, HCLK leaf buffers
+beside their clock gates, keep-outs beside the power straps for the tree
+route, and a routing ECO that sizes up the drivers of the pins still over
+100 ps close them, from ``make signoff``?
+
+What was read before the changes
+--------------------------------
+
+On run 22's databases (scripts in a scratch folder, not committed):
+
+- Cell area in 10 x 4 um windows over the north band's west end: 27 to
+  74% after global placement, 85 to 94% just above channel 0's corner
+  after the hold stage (clock tree, repair and hold buffers), under 10%
+  east of x = 60 um. The register file was packed into the corner where
+  the 581 settings lines turn into the west column.
+- The over-limit nets (``applied[579]`` and three more): 29 um between
+  driver and load, 114 um routed (M2 8, M3 27, M4 32, M5 40, M6 7 um).
+- The 14 HCLK leaf buffers stood at x = 41 to 58 um beside their level-1
+  buffer, while the four clock gates that each drives stood up to 37 um
+  further west; ``clknet_leaf_13_HCLK`` ran 72 um to the gate at 59.1 ps.
+- Trunk wire off M6-M7: 553 of 5,257 um, 76.6 um of it on
+  ``clknet_core_spur_4`` alone (71.3 um on M4): its guide row (320.34 to
+  320.91 um) overlapped the VSS strap of M6 at 320.43 to 320.72 um, and
+  detailed routing found no room there for the wide wire.
+
+Scratch trials at global route
+------------------------------
+
+Three copies of run 22's scan database (``4_scan.odb``), placed and
+routed globally with the scripts of ``9981d24`` and the HCLK leaf and
+strap changes below, differing in the placement density only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Largest window after the clock tree
+     - Pins over 100 ps after global route's repair (signal nets)
+     - Setup at global route
+     - Hold after the hold stage
+   * - 0.60 (run 22)
+     - 85%
+     - 6 (5 ``applied`` nets, worst 137.6 ps)
+     - +7.7 ps
+     - +1.5 ps
+   * - 0.45
+     - 67%
+     - 2 (one ``applied`` net, 116.5 ps)
+     - +21.4 ps
+     - -6.5 ps (TNS -46.5 ps)
+   * - 0.40, a site of padding at each legalization
+     - 63%
+     - 4 (116.6 ps worst)
+     - +4.5 ps
+     - +1.1 ps
+   * - 0.35, the same padding
+     - not read
+     - 2 (108.9 ps worst)
+     - -13.2 ps
+     - -0.3 ps
+
+0.45 went into the flow (commit ``af1bc5f``).
+
+How it ran
+----------
+
+In the clean clone of run 22 (build folder of run 22, channel unchanged),
+``make -j2 signoff`` three times; each time the content stamps rebuilt
+only what had changed:
+
+1. at ``af1bc5f``: the top from global placement. Global route and hold
+   as in the trial above (identical figures). Detailed route: 0 markers
+   after about ten passes, 43 minutes (run 22: 35 passes, 85 minutes).
+   Its routing ECO listed 59 hold endpoints under 5 ps at FF and five
+   pins over 100 ps at SS (``wire4069/A`` 116.1, ``rate_seed[12]/D``
+   112.4, ``_08479_/Y`` 108.4, ``wire1074/A`` 104.7, ``_08546_/Y`` 104.4
+   ps), all on ``applied`` nets driven by ``INVx2`` or ``INVx4`` at 21.8
+   to 29.3 um, 635.6 to 637.5 um. This ECO does not repair transitions,
+   so the run was stopped there.
+2. at ``dcf7c70`` (the ECO sizes the driver of each pin over 100 ps up to
+   ``INVx13``): three drivers sized, 128 nets routed again, and the ECO's
+   detailed route ended on one marker, an M4 wire end of ``applied[640]``
+   0.061 um outside channel 0's west edge, between two of the channel's
+   pin tracks, against its abstract. The ECO was therefore not used, and
+   the run was stopped.
+3. at ``b9d0ab1`` (the ECO routes the nets of its markers once more with a
+   keep-out over each marker, and runs again without sizing if markers
+   remain): the first route with the three sized drivers
+   ended on the same marker as in 2, and the nets of that marker (one,
+   ``applied[640]``) were routed once more with the keep-out; the rest of
+   this run follows below when it ends.
+
+Results
+-------
+
+Not yet: the third ``make signoff`` was still running when this part of
+the record was written.
+
+What run 23 decided
+-------------------
+
+- Density 0.45 in the top's global placement takes the register file's
+  windows above channel 0's corner from 85-94% to under 67%, and the
+  detailed route from 35 passes with markers at that corner to about ten
+  passes without (85 to 43 minutes).
+- Five pins on three ``applied`` nets still exceed 100 ps after routing
+  at that density (116.1 ps worst), against four (146.2 ps) in run 22.
