@@ -94,16 +94,56 @@ only what had changed:
    the run was stopped.
 3. at ``b9d0ab1`` (the ECO routes the nets of its markers once more with a
    keep-out over each marker, and runs again without sizing if markers
-   remain): the first route with the three sized drivers
-   ended on the same marker as in 2, and the nets of that marker (one,
-   ``applied[640]``) were routed once more with the keep-out; the rest of
-   this run follows below when it ends.
+   remain): the first route with the three sized drivers ended on the
+   same marker as in 2; routed once more with the keep-out, ``applied[640]``
+   ended on two (the same wire end, and one at 622.08 um on the next pin
+   gap), so the stage ran again without sizing in a session of its own
+   (``10_route_eco_unsized.log``): 59 hold endpoints under 5 ps at FF
+   (worst -1.07 ps, channel 0's ingress repeater) got 63 BUFx2, 122 nets
+   were routed again, no marker, and the stage was used. Then the finish
+   stage (SLVT swap of the three listed drivers), the top's sign-off run
+   and the checks of ``make signoff``. The commits after ``b9d0ab1`` up to
+   the record change documents and the pending list only.
 
 Results
 -------
 
-Not yet: the third ``make signoff`` was still running when this part of
-the record was written.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``hist_channel`` sign-off (``make signoff``, twice in this run)
+     - SIGNOFF PASS, 28 checks passed (channel unchanged from run 22)
+   * - top global route and hold stage
+     - setup +21.4 ps; no overflow; after the repair one ``applied``
+       net over 100 ps (``wire4069/A`` 116.5 ps, ``_08546_/Y`` 103.7 ps)
+       and four clock nets whose guides the tree route replaces; hold
+       after the hold stage -6.5 ps (TNS -46.5 ps) on global routes
+   * - top detailed route
+     - 0 markers after about ten passes, 43 minutes
+   * - routing ECO (``10_route_eco.status``)
+     - used, without sizing (above): 59 endpoints, 63 BUFx2, 122 nets,
+       no marker
+   * - top routed timing (own, ``final_timing_*.rpt``)
+     - setup +1.8 ps at SS, hold +4.7 ps at FF, no TNS; two pins over 100
+       ps at SS (``wire4069/A`` 105.2 ps, ``rate_seed[12]/D`` 100.4 ps),
+       none at FF
+   * - top clock check (``11_clock_tree.txt``)
+     - **PASS**: trunk share 91.0% on M6-M7 (4,893 of 5,375 um), clock
+       transition 47.1 ps worst (at a collector register), ``core_clk``
+       1,983 sinks to 572.7 ps, skew 58.7 ps, channel pins 331.6 to 349.0
+       ps; ``HCLK`` to 241.8 ps, skew 55.8 ps (run 22: FAIL, 89.5% and
+       59.1 ps)
+   * - top sign-off (``make signoff``), checks read before its DRC ended
+     - ``electrical`` OPEN under its pending row: the two pins above, in
+       both modes, at SS only (11 of 13 items passed); ``slack`` (30 of
+       30), ``clocks`` (16 of 16), ``power``, ``ir``, ``lvs``, ``grid``,
+       ``macros``, ``record`` (15 of 15) and the rest read so far PASS
+   * - scan shift of the whole design
+     - PASS, 10 chains, 4,224 clocks
+
+The routed top is in ``23_top_routed.png``.
 
 What run 23 decided
 -------------------
@@ -112,5 +152,15 @@ What run 23 decided
   windows above channel 0's corner from 85-94% to under 67%, and the
   detailed route from 35 passes with markers at that corner to about ten
   passes without (85 to 43 minutes).
-- Five pins on three ``applied`` nets still exceed 100 ps after routing
-  at that density (116.1 ps worst), against four (146.2 ps) in run 22.
+- The top's own clock check passes for the first time (review case S18):
+  the strap keep-outs of the tree route keep the spurs on M6 (91.0%), and
+  the HCLK leaf buffers beside their gates bring the worst clock
+  transition to 47.1 ps.
+- Two pins on two ``applied`` nets remain over 100 ps at SS (105.2 and
+  100.4 ps; run 22 four, 146.2 ps), so the top stays SIGNOFF OPEN on
+  ``electrical``. Sizing their drivers in the routing ECO ended on M4
+  spacings to channel 0's abstract where ``applied[640]``'s rerouted wire
+  ends 0.061 um outside the channel's west edge between two pin tracks;
+  the ECO's fallback without sizing kept the hold repair. Left to try:
+  sizing only the drivers whose pins remain over the limit after the SLVT
+  swap (``_08546_``, ``_08479_``), whose nets had no marker.

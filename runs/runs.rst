@@ -245,14 +245,15 @@ standard-cell area without taps and fill.
      - 0 markers
      - 3,177.7
    * - `23 <23_top_closure.rst>`_
-     - ``af1bc5f`` to ``b9d0ab1``
+     - ``af1bc5f`` to ``a200cbe``
      - top from global placement in run 22's clean clone: density 0.45,
        HCLK leaf buffers moved, strap keep-outs for the tree route,
-       routing ECO sizing drivers
-     - routing ECO (running)
-     - +21.4 (global route)
+       routing ECO sizing drivers (fell back without sizing)
+     - sign-off, top SIGNOFF OPEN (electrical: 2 pins at SS); own clock
+       check PASS
+     - +1.8
      - 0
-     - -6.5 (hold stage)
+     - +4.7
      - 0
-     - 0 markers after detailed route; the first ECO ended on 1
+     - 0 markers after detailed route and routing ECO
      -
