@@ -409,8 +409,11 @@ Findings
        of its markers once more with a keep-out over each marker, and runs
        again without sizing if markers remain.
      - sign-off ``electrical`` and ``routing`` checks of the top
-     - Open (runs 20, 21 and 22; run 21: the same four pins, 146.2 ps worst at SS;
-       run 23: see its record).
+     - Open (runs 20, 21 and 22: four pins, 146.2 ps worst at SS; run 23:
+       two pins at SS only, 105.2 ps at ``wire4069/A`` and 100.4 ps at
+       channel 0's ``rate_seed[12]`` D pin, after the fallback ECO without
+       sizing). Not tried: sizing only those two drivers (``_08546_``,
+       ``_08479_``), whose nets had no marker in the sized ECO.
    * - S17
      - Found by run 20's routed timing: hold at FF misses by up to 2.8 ps
        (TNS -16.1 ps) on ``HCLK`` paths inside the register file, from the
@@ -474,7 +477,9 @@ Findings
        west; the clock tree stage now moves each leaf buffer more than 5
        um from its loads' centre to that centre (14 moved in run 23).
      - top clock check (``11_clock_tree.txt``)
-     - Open (runs 20, 21 and 22: 89.5%); run 23: see its record.
+     - Closed in run 23: the top's clock check passed, trunk share 91.0%
+       and clock transition 47.1 ps (runs 20, 21 and 22: 89.5% and 59.1
+       ps).
    * - S19
      - Found by run 21's flat timing: hold at FF misses by 2.3 ps on
        ``scan_in[5]``, ``scan_in[6]`` and ``scan_in[4]`` into channel 0's
