@@ -164,3 +164,16 @@ What run 23 decided
   the ECO's fallback without sizing kept the hold repair. Left to try:
   sizing only the drivers whose pins remain over the limit after the SLVT
   swap (``_08546_``, ``_08479_``), whose nets had no marker.
+
+Not run
+-------
+
+- ``signoff run ... --record`` and ``--release`` on run 23's databases,
+  and ``make views``: a ``--record`` run of the top was started and
+  stopped during its DRC so that the sign-off run of ``make signoff`` had
+  the machine. ``runs/signoff.csv`` therefore still holds run 22's top
+  figures; the sign-off ``record`` check of run 23 passed against them
+  (15 of 15 items, within its 2%).
+- A scratch routing ECO that sizes only the two drivers still over the
+  limit after the SLVT swap (``_08546_``, ``_08479_``) was started on
+  run 23's detailed route and stopped before its route ended, for time.
