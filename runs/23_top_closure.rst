@@ -135,11 +135,17 @@ Results
        1,983 sinks to 572.7 ps, skew 58.7 ps, channel pins 331.6 to 349.0
        ps; ``HCLK`` to 241.8 ps, skew 55.8 ps (run 22: FAIL, 89.5% and
        59.1 ps)
-   * - top sign-off (``make signoff``), checks read before its DRC ended
-     - ``electrical`` OPEN under its pending row: the two pins above, in
-       both modes, at SS only (11 of 13 items passed); ``slack`` (30 of
-       30), ``clocks`` (16 of 16), ``power``, ``ir``, ``lvs``, ``grid``,
-       ``macros``, ``record`` (15 of 15) and the rest read so far PASS
+   * - ``zander_hist`` sign-off (``make signoff``)
+     - **SIGNOFF OPEN**, 28 passed; open: ``electrical`` under its pending
+       row, the two pins above, in both modes, at SS only (11 of 13 items
+       passed); ``slack`` (30 of 30; setup +1.848 ps SS, hold +4.659 ps
+       FF), DRC (72 minutes under load), LVS, routing, clocks (16 of 16),
+       ir (1.13%), levels and record PASS; 287.32 mW; 20,557 placed cells,
+       3,183.3 um2 of cells, 520,870 um of wire
+   * - drop shares
+     - PASS: VDD top 0.722%, channel 0.644%, sum 1.050%; VSS top 0.647%,
+       channel 0.373%, sum 0.769% (top 287.21 mW, 4.52 mW in its own
+       cells)
    * - scan shift of the whole design
      - PASS, 10 chains, 4,224 clocks
 
