@@ -148,6 +148,17 @@ Results
        cells)
    * - scan shift of the whole design
      - PASS, 10 chains, 4,224 clocks
+   * - top floorplan, SLVT
+     - PASS; SLVT 7.2% of the top's 20,557 cells, 13.3% of 230,357 over
+       the design
+   * - flat timing (``flat_timing``)
+     - **FAIL** on clock skew alone: ``core_clk`` over every register in
+       one analysis at SS 491.8 to 594.2 ps, skew 102.4 ps against 100
+       (run 22: 496.9 to 593.6 ps, 96.7 ps); insertion 594.2 ps (within
+       600). Setup +1.8 ps and hold +4.7 ps flat, equal to the top's own
+       timing; into a channel +93.7 ps (SS) and +11.4 ps (FF). At FF 324.7
+       to 390.2 ps, skew 65.6 ps. It is the step of ``make signoff`` that
+       failed (exit 2); which register arrives earliest was not read.
 
 The routed top is in ``23_top_routed.png``.
 
@@ -162,6 +173,9 @@ What run 23 decided
   the strap keep-outs of the tree route keep the spurs on M6 (91.0%), and
   the HCLK leaf buffers beside their gates bring the worst clock
   transition to 47.1 ps.
+- The flat clock skew moved from 96.7 to 102.4 ps, 2.4 ps over its
+  limit: a new miss of run 23, whose cause (the earliest register's
+  arrival fell by 5.1 ps, the latest rose by 0.6 ps) was not probed.
 - Two pins on two ``applied`` nets remain over 100 ps at SS (105.2 and
   100.4 ps; run 22 four, 146.2 ps), so the top stays SIGNOFF OPEN on
   ``electrical``. Sizing their drivers in the routing ECO ended on M4

@@ -250,7 +250,7 @@ standard-cell area without taps and fill.
        HCLK leaf buffers moved, strap keep-outs for the tree route,
        routing ECO sizing drivers (fell back without sizing)
      - sign-off, top SIGNOFF OPEN (electrical: 2 pins at SS); own clock
-       check PASS
+       check PASS; flat skew 102.4 ps (missed)
      - +1.8
      - 0
      - +4.7
