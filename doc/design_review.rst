@@ -337,7 +337,9 @@ Findings
        skew as the spread in one analysis, each late derate applied to the
        early arrivals too (the early-to-late spread is derate pessimism
        that the slack checks carry per path; doc/plan.rst, section Clock
-       and power budgets): on run 20's data 96.7 ps, within 100 ps.
+       and power budgets): on run 20's data 96.7 ps, within 100 ps. Run 23
+       (placement density 0.45, HCLK leaf moves): 102.4 ps, 491.8 to
+       594.2 ps, over the limit again; not probed.
    * - S16
      - Found by run 20's detailed route and routing ECO: the settings nets
        (``applied``) from the register file in the north band turn into the
