@@ -419,11 +419,28 @@ proc pin_arrival {index} {
 # mean (run 13). It stays well inside the port registers' 47 ps spread.
 set output_lead 15.0
 
+# A group beside a channel, and the north band's, is aimed at the latest channel pin, not at its
+# own channel's. The channel pins stay up to one delay buffer apart: after routing in run 23 the
+# even channels' pins had their clock at 348.1 to 349.0 ps and the odd ones' at 331.6 to 332.7
+# ps, and the groups that followed an odd channel's pin held flat timing's earliest registers
+# (channel 5's rate copy, 491.8 ps), while channel 2's registers were the latest (594.2 ps), so
+# flat skew was 102.4 ps against 100. Aimed at the latest pin, a group beside an odd channel is
+# clocked up to that spread after its channel: its paths from the channel lose it as hold margin,
+# which the hold stage repairs at FF, and its paths into the channel lose it as setup margin.
+proc latest_pin_arrival {} {
+  global channels
+  set latest 0.0
+  foreach index [dict keys $channels] {
+    set latest [expr {max($latest, [pin_arrival $index])}]
+  }
+  return $latest
+}
+
 proc group_target {info} {
   global channels channel_insertion output_lead
   set target [dict get $info target]
   if {[string is integer -strict $target]} {
-    return [expr {[pin_arrival $target] + $channel_insertion}]
+    return [expr {[latest_pin_arrival] + $channel_insertion}]
   }
   set total 0.0
   foreach index [dict keys $channels] {

@@ -46,6 +46,51 @@ repair_design -slew_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_design_2.rpt -allow_congestion
+
+# Electrical repair on fresh routes
+# repair_design places its buffers and sizes its drivers on its own wire estimate, and some
+# settings nets that turn round channel 0's north-west corner came out longer on their global
+# routes: in run 23 wire4069/A had 116.5 ps here and 105.2 ps at sign-off, and 8 signal pins were
+# over 75 ps on this stage's routes. Sizing those drivers up alone moved the transition to their
+# inputs (scratch trial on run 23's routes: 14 pins over 80 ps became 17), while one more round of
+# repair_design left 4 (worst 104.4 ps). So the repair runs again on each fresh route while a
+# signal pin is over 80 ps, at most three more times. Clock nets (CLOCK in the database) are the tree
+# stage's and are left.
+set repair_limit 80.0
+proc signal_pins_over {limit} {
+  global reports
+  set_max_transition $limit [current_design]
+  set file $reports/9_slew_check.rpt
+  report_check_types -max_slew -violators > $file
+  set_max_transition 100 [current_design]
+  set handle [open $file]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+        lappend pins [list $pin $slew]
+      }
+    }
+  }
+  close $handle
+  return $pins
+}
+foreach round {1 2 3} {
+  estimate_parasitics -global_routing
+  set over [signal_pins_over $repair_limit]
+  puts "electrical round $round: [llength $over] signal pins over $repair_limit ps: [lrange $over 0 9]"
+  if {![llength $over]} {
+    break
+  }
+  repair_design -slew_margin 40
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_design_r$round.rpt -allow_congestion
+}
+estimate_parasitics -global_routing
+set over [signal_pins_over $repair_limit]
+puts "electrical: [llength $over] signal pins over $repair_limit ps after the rounds: [lrange $over 0 9]"
 check_placement -verbose
 
 estimate_parasitics -global_routing
