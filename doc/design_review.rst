@@ -328,7 +328,7 @@ Findings
        deviation). Hold at FF is repaired after global routing as
        before.
      - flat timing at SS and FF
-     - Partly closed. Run 20's flat timing at SS: 433.2 to 593.5 ps,
+     - Closed in run 24 (below). Run 20's flat timing at SS: 433.2 to 593.5 ps,
        skew 160.3 ps as the script reads it (earliest register on the
        early derate, latest on the late; missed); 96.7 ps with the late
        derate on both and 88.3 ps without derates (probe on the same
@@ -339,7 +339,12 @@ Findings
        that the slack checks carry per path; doc/plan.rst, section Clock
        and power budgets): on run 20's data 96.7 ps, within 100 ps. Run 23
        (placement density 0.45, HCLK leaf moves): 102.4 ps, 491.8 to
-       594.2 ps, over the limit again; not probed.
+       594.2 ps, over the limit again. Read on run 23's database: the
+       earliest registers were the top's groups beside the odd channels,
+       which the clock tree stage aimed at their own channel's pin, 16.5
+       ps ahead of the even channels' pins after routing. Since commit
+       ``268908a`` every group is aimed at the latest channel pin. Run 24:
+       500.7 to 594.2 ps, skew 93.5 ps (``runs/24_top_closure.rst``).
    * - S16
      - Found by run 20's detailed route and routing ECO: the settings nets
        (``applied``) from the register file in the north band turn into the
@@ -411,11 +416,17 @@ Findings
        of its markers once more with a keep-out over each marker, and runs
        again without sizing if markers remain.
      - sign-off ``electrical`` and ``routing`` checks of the top
-     - Open (runs 20, 21 and 22: four pins, 146.2 ps worst at SS; run 23:
-       two pins at SS only, 105.2 ps at ``wire4069/A`` and 100.4 ps at
-       channel 0's ``rate_seed[12]`` D pin, after the fallback ECO without
-       sizing). Not tried: sizing only those two drivers (``_08546_``,
-       ``_08479_``), whose nets had no marker in the sized ECO.
+     - Closed in run 24 (runs 20, 21 and 22: four pins, 146.2 ps worst
+       at SS; run 23: two pins at SS only, 105.2 ps at ``wire4069/A`` and
+       100.4 ps at channel 0's ``rate_seed[12]`` D pin). Eighth attempt,
+       which held: ``repair_design`` had reported these nets repaired on
+       its own wire estimate, while the global routes of the same nets put
+       them over 100 ps (``wire4069/A`` 116.5 ps in run 23's global route
+       stage). Since commit ``268908a`` global route runs the repair again
+       on each fresh route while a signal pin is over 80 ps: run 24 went
+       from 8 such pins to 2 to none, the routing ECO found no pin over 95
+       ps, and the routed top has no pin over 100 ps at SS or FF in its
+       own timing (``runs/24_top_closure.rst``).
    * - S17
      - Found by run 20's routed timing: hold at FF misses by up to 2.8 ps
        (TNS -16.1 ps) on ``HCLK`` paths inside the register file, from the
@@ -504,6 +515,32 @@ Findings
        flat timing passed at SS and FF (hold +4.8 ps, into a channel
        +7.9 ps; setup +0.7 ps), as it had in a scratch folder on run 21's
        database.
+   * - S20
+     - Found by the sign-off ``routing`` check of run 24: nine metal
+       spacings between the top's wide tree wires and signal wires beside
+       them, six on M6 and three on M7, all at the ends of
+       ``clknet_core_spur_0``, ``_2`` and ``_3`` in the west column (x =
+       15.1 to 17.6 um, y = 394.6, 459 and 565 to 568 um), and two at
+       ``clknet_core_spur_3``'s east end (x = 160.4 to 160.5 um). The detailed route and the
+       routing ECO reported no marker; the KLayout DRC of the same run
+       passed. The check reads the routes back from DEF without the
+       non-default rule, so the 0.16 um tree wire takes the LEF's spacing
+       table (0.072 um above 0.033 um of width), and each listed box is
+       0.032 um across, a signal on the next track.
+     - high
+     - Not fixed. Read so far: the spurs carry the ``core_trunk`` rule
+       (0.16 um wide, 0.072 um apart) in detailed routing, the same
+       spacing that the LEF gives a wire of that width, so the router
+       should have kept the neighbours off; why it did not at the spur
+       ends (where each spur drops to its buffer in a column) is not
+       probed. Run 23 had the same rule and no such marker; run 24 had
+       more repair buffers in the columns (global route's repair rounds).
+       Ways to try: have the routing ECO run the same check on routes
+       read back without the rule and route the listed neighbours again
+       with a keep-out, as it does with its own markers; or taper the
+       spur's last segment to the default width.
+     - sign-off ``routing`` check of the top
+     - Open (run 24: 9 spacings; runs 20 to 23: none).
 
 Review of the clock tree
 ------------------------

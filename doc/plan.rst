@@ -410,7 +410,16 @@ The top's own registers that talk to channels (ingress repeaters, rate
 copies, collector stages) are balanced to the channels' mean register
 arrival, taken from the channel's timing model, rather than to the
 channel's clock pin. Each register group gets a chain of BUFx2 ahead of its
-root until it reaches that arrival. The output register is aimed 15 ps
+root until it reaches that arrival. The arrival is counted from the latest
+channel pin, not from the group's own channel's pin: the pins are balanced
+with whole BUFx4 delay buffers and stay up to one of them apart (run 23,
+routed: even channels 348.1 to 349.0 ps, odd channels 331.6 to 332.7 ps).
+Groups that followed an odd channel's pin held flat timing's earliest
+registers (channel 5's rate copy, 491.8 ps) against channel 2's latest
+(594.2 ps), 102.4 ps of skew. A group beside an odd channel is now clocked
+up to that spread after its channel, which its paths from the channel take
+out of their hold margin (the hold stage repairs it at FF) and its paths
+into the channel out of their setup margin. The output register is aimed 15 ps
 early, because its chains came out late by about that much and ``res_data``
 missed setup by 67 ps against the port mean in run 13. The port budgets
 count from the mean clock arrival at the port registers, which must all lie

@@ -257,3 +257,15 @@ standard-cell area without taps and fill.
      - 0
      - 0 markers after detailed route and routing ECO
      -
+   * - `24 <24_top_closure.rst>`_
+     - ``268908a``, ``e5abc16``
+     - top from its clock tree stage in the clean clone: groups aimed at
+       the latest channel pin, repair rounds on fresh global routes
+     - sign-off, top SIGNOFF FAIL (routing: 9 spacings at tree spur ends);
+       electrical PASS; flat skew 93.5 ps (PASS)
+     - +0.6
+     - 0
+     - +3.9 (flat +4.6)
+     - 0
+     - 0 markers after the routing ECO; 9 in the sign-off routing check
+     - 3,182.8
