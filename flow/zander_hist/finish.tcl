@@ -3,10 +3,12 @@
 source flow/zander_hist/libraries.tcl
 set_thread_count 4
 
-read_db $top_build/stages/10_route_eco.odb
-set handle [open $top_build/stages/10_route_eco.status]
-puts "routing ECO: [string trim [read $handle]]"
-close $handle
+read_db $top_build/stages/10_spacing_eco.odb
+foreach {stage file} {"routing ECO" 10_route_eco.status "spacing ECO" 10_spacing_eco.status} {
+  set handle [open $top_build/stages/$file]
+  puts "$stage: [string trim [read $handle]]"
+  close $handle
+}
 
 # Transition ECO
 # A session of its own extracts the routed wires and lists the driver of every pin over 95 ps at
@@ -14,7 +16,7 @@ close $handle
 # Pins that the twin does not bring under the limit stay in the final timing report. After the
 # routing ECO stage's repeaters, this list holds the pins that it left, and the cells of paths
 # that miss setup.
-set ::env(SLEW_ECO_ODB) $top_build/stages/10_route_eco.odb
+set ::env(SLEW_ECO_ODB) $top_build/stages/10_spacing_eco.odb
 set eco_list $top_build/stages/10_slew_eco.txt
 file delete $eco_list
 set ::env(SLEW_ECO_LIST) $eco_list

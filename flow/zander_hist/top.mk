@@ -23,7 +23,7 @@ TOP_CHANNEL_GDS ?= build/hist_channel/stages/10_final.gds
 
 .PHONY: zander_hist zander_hist-synth zander_hist-views zander_hist-floorplan zander_hist-pdn \
   zander_hist-scan zander_hist-place zander_hist-timing zander_hist-image zander_hist-early \
-  zander_hist-cts zander_hist-tree-route zander_hist-hold zander_hist-route zander_hist-route-eco zander_hist-final zander_hist-gds zander_hist-final-timing \
+  zander_hist-cts zander_hist-tree-route zander_hist-hold zander_hist-route zander_hist-route-eco zander_hist-spacing-eco zander_hist-final zander_hist-gds zander_hist-final-timing \
   zander_hist-clock-check zander_hist-scan-shift zander_hist-backend zander_hist-signoff \
   zander_hist-bump-sites zander_hist-bump-sites-selftest zander_hist-tree-routes-selftest
 .PHONY: TOP_FORCE
@@ -148,7 +148,10 @@ $(TOP_STAMPS)/route_eco: $(TOP_STAGES)/10_detail_route.odb $(TOP_STAGES)/10_deta
   flow/zander_hist/route_eco.tcl flow/zander_hist/slew_eco.tcl flow/zander_hist/hold_eco.tcl flow/zander_hist/route_abstract.tcl \
   flow/zander_hist/route_markers.tcl $(TOP_COMMON) TOP_FORCE
 	$(top_stamp)
-$(TOP_STAMPS)/finish: $(TOP_STAGES)/10_route_eco.odb flow/zander_hist/finish.tcl flow/zander_hist/slew_eco.tcl flow/zander_hist/hold_swap.tcl $(TOP_COMMON) TOP_FORCE
+$(TOP_STAMPS)/spacing_eco: $(TOP_STAGES)/10_route_eco.odb flow/zander_hist/spacing_eco.tcl flow/zander_hist/wide_wires.tcl \
+  flow/zander_hist/route_abstract.tcl flow/zander_hist/route_markers.tcl $(TOP_COMMON) TOP_FORCE
+	$(top_stamp)
+$(TOP_STAMPS)/finish: $(TOP_STAGES)/10_spacing_eco.odb flow/zander_hist/finish.tcl flow/zander_hist/slew_eco.tcl flow/zander_hist/hold_swap.tcl $(TOP_COMMON) TOP_FORCE
 	$(top_stamp)
 
 $(TOP_STAGES)/8_cts.odb: $(TOP_STAMPS)/cts
@@ -172,6 +175,9 @@ $(TOP_STAGES)/10_detail_route.markers.txt: $(TOP_STAGES)/10_detail_route.odb
 $(TOP_STAGES)/10_route_eco.odb: $(TOP_STAMPS)/route_eco
 	$(TOP_OPENROAD) flow/zander_hist/route_eco.tcl > $(TOP_LOGS)/10_route_eco.log 2>&1
 
+$(TOP_STAGES)/10_spacing_eco.odb: $(TOP_STAMPS)/spacing_eco
+	$(TOP_OPENROAD) flow/zander_hist/spacing_eco.tcl > $(TOP_LOGS)/10_spacing_eco.log 2>&1
+
 $(TOP_STAGES)/11_final.odb: $(TOP_STAMPS)/finish
 	@mkdir -p $(TOP_RESULTS)
 	$(TOP_OPENROAD) flow/zander_hist/finish.tcl > $(TOP_LOGS)/11_final.log 2>&1
@@ -181,6 +187,7 @@ zander_hist-tree-route: $(TOP_STAGES)/9_tree_guides.txt
 zander_hist-hold: $(TOP_STAGES)/9_hold.odb
 zander_hist-route: $(TOP_STAGES)/10_detail_route.odb
 zander_hist-route-eco: $(TOP_STAGES)/10_route_eco.odb
+zander_hist-spacing-eco: $(TOP_STAGES)/10_spacing_eco.odb
 zander_hist-final: $(TOP_STAGES)/11_final.odb
 
 # GDS
