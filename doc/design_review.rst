@@ -523,24 +523,33 @@ Findings
        15.1 to 17.6 um, y = 394.6, 459 and 565 to 568 um), and two at
        ``clknet_core_spur_3``'s east end (x = 160.4 to 160.5 um). The detailed route and the
        routing ECO reported no marker; the KLayout DRC of the same run
-       passed. The check reads the routes back from DEF without the
-       non-default rule, so the 0.16 um tree wire takes the LEF's spacing
-       table (0.072 um above 0.033 um of width), and each listed box is
-       0.032 um across, a signal on the next track.
+       passed. Each listed box is 0.032 um across: a signal wire two M6
+       or M7 tracks from the 0.16 um tree wire's centre, where the LEF
+       spacing table asks 0.072 um beside a wire wider than 0.033 um.
      - high
-     - Not fixed. Read so far: the spurs carry the ``core_trunk`` rule
-       (0.16 um wide, 0.072 um apart) in detailed routing, the same
-       spacing that the LEF gives a wire of that width, so the router
-       should have kept the neighbours off; why it did not at the spur
-       ends (where each spur drops to its buffer in a column) is not
-       probed. Run 23 had the same rule and no such marker; run 24 had
-       more repair buffers in the columns (global route's repair rounds).
-       Ways to try: have the routing ECO run the same check on routes
-       read back without the rule and route the listed neighbours again
-       with a keep-out, as it does with its own markers; or taper the
-       spur's last segment to the default width.
-     - sign-off ``routing`` check of the top
-     - Open (run 24: 9 spacings; runs 20 to 23: none).
+     - Fixed by the spacing ECO stage (``flow/zander_hist/spacing_eco.tcl``,
+       commit ``6330fa7``). Probe on run 24's databases: the router's own
+       checker (``drt::check_drc``) on the final database found no marker
+       in a box round ``clknet_core_spur_3``'s west end; the same check
+       with each wide segment of the rule nets also drawn as a rectangle
+       of its size found both spacings there, and over the whole top on
+       the routing ECO database it found all nine, and no other marker
+       beside a rule net. The router therefore reads the rule's wide
+       paths with a spacing that lets a wire two tracks off stand at
+       those ends; why only there was not probed. The stage draws the
+       rectangles, checks the whole top, routes the signal nets of the
+       markers again with the rectangles in place, checks again, puts the
+       rule nets' own wires back (it stops if the router changed one) and
+       stops on any marker left. On run 24's routing ECO database (scratch
+       copy of run 24) it routed the nine nets again with no marker left
+       (34, 8, then 0 violations over three passes, about 40 minutes at 8
+       threads), and the sign-off ``routing`` check alone then passed on
+       that copy's final database (6 of 6).
+     - sign-off ``routing`` check of the top; the stage's own check,
+       which found all nine on run 24's database
+     - Closed (run 25: the stage routed the nine nets again with no
+       marker left, and the top's sign-off ``routing`` check passed, 6 of
+       6; run 24: 9 spacings).
 
 Review of the clock tree
 ------------------------
