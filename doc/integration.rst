@@ -144,39 +144,40 @@ insertion. The clock driver at the pin must keep the transition within
      - Largest distance of a port register from that mean (ps)
    * - ``core_clk``
      - SS
-     - 499.7
-     - 22.0
+     - 501.4
+     - 14.2
    * - ``core_clk``
      - TT
-     - 394.0
-     - 17.7
+     - 395.2
+     - 13.0
    * - ``core_clk``
      - FF
-     - 331.6
-     - 15.3
+     - 332.4
+     - 12.4
    * - ``HCLK``
      - SS
-     - 201.6
-     - 26.5
+     - 202.9
+     - 31.3
    * - ``HCLK``
      - TT
-     - 147.8
-     - 19.1
+     - 149.4
+     - 22.7
    * - ``HCLK``
      - FF
-     - 117.9
-     - 15.2
+     - 119.0
+     - 18.0
 
-These are the sign-off run's figures for run 22 (``clocks`` check, ``func``
-mode; 194 ``core_clk`` and 1,393 ``HCLK`` port registers, none over the
-47.15 ps and 125 ps that the grade allows). Over every register of both
-levels, flat timing of run 22 gives a ``core_clk`` latency of 496.9 to
-593.6 ps at SS in one analysis (skew 96.7 ps, with each late derate
-applied to the early arrivals too; 433.3 to 593.6 ps from the early to the
-late derate) and 330.8 to 389.5 ps at FF. In run 22 the channel clock pins
-take the clock 331.5 to 348.3 ps after ``core_clk`` and the top's own
-registers 516.6 to 570.8 ps (top clock check, SS); inside a channel the
-tree takes 199.7 to 257.5 ps more (channel clock check). The die sees only
+These are the sign-off run's figures for run 25 (release 1.1, ``clocks``
+check, ``func`` mode; 194 ``core_clk`` and 1,393 ``HCLK`` port registers,
+none over the 47.15 ps and 125 ps that the grade allows). Over every
+register of both levels, flat timing of run 25 gives a ``core_clk``
+latency of 500.7 to 594.2 ps at SS in one analysis (skew 93.5 ps, with
+each late derate applied to the early arrivals too; 436.6 to 594.2 ps
+from the early to the late derate) and 330.1 to 390.2 ps at FF. In run 25
+the channel clock pins take the clock 331.6 to 349.0 ps after
+``core_clk`` and the top's own registers 524.6 to 570.9 ps (top clock
+check, SS); inside a channel the tree takes 199.7 to 257.5 ps more
+(channel clock check, run 22; the channel is unchanged since). The die sees only
 the port registers' arrival, which the table gives.
 
 The Liberty views of the block are written with propagated clocks, so
@@ -417,14 +418,14 @@ die keeps what the two levels leave.
      - Static drop, VDD / VSS (%)
      - Share (%)
    * - ``hist_channel``, each
-     - 35.35 (run 22)
+     - 35.35 (runs 22 and 25)
      - 50.5
-     - 0.644 / 0.373 (run 22)
+     - 0.644 / 0.373 (runs 22 and 25)
      - 1.0
    * - ``zander_hist``, channels included
-     - 287.3 (run 22)
+     - 287.3 (runs 22 and 25)
      - 410
-     - 1.132 / 1.111 (run 22)
+     - 1.132 / 1.111 (runs 22 and 25)
      - 1.5
    * - Left for the die
      - 
@@ -436,7 +437,7 @@ The drops are the sign-off runs' worst figures. The top's lie at channel
 supply pins, so the sum of the two levels' worst figures is an upper bound.
 The project's drop-share check, which feeds the channel at its own pins and
 reads the top's drop at the channel pins, gives 1.050% on VDD and 0.769% on
-VSS summed (run 22).
+VSS summed (runs 22 and 25).
 
 Power is taken on the bench's workload run at TT, the register file
 counted at 3 mW a macro.
@@ -563,22 +564,18 @@ Open items
    * - Item
      - State
    * - Top sign-off
-     - Run 22 (release 1.0, clean checkout at ``29d8cec``) is SIGNOFF
-       OPEN with 28 checks passed: four settings nets at channel 0's
-       north-west corner stay over 100 ps of transition (worst 146.2 ps at
-       SS, 124.6 ps at FF), inside the top, under the pending row of
-       review case S16. Setup +0.7 ps at SS and hold +4.8 ps at FF in
-       sign-off and in flat timing; no routing marker, no DRC.
+     - None open. Run 25 (release 1.1, commit ``6330fa7``) is SIGNOFF
+       PASS at both levels (top 29 checks passed, channel 28): setup
+       +0.6 ps at SS and hold +4.1 ps at FF in the top's sign-off, +0.6
+       ps and +4.6 ps in flat timing; no pin over 100 ps; no routing
+       marker, no DRC. The top's setup margin is small (``u_core_ctrl``'s
+       statistics select, inside the top).
    * - Top clock check
-     - Trunk share on M6-M7 89.5% against 90%, and 59.1 ps of clock
-       transition at the register file's channel 7 settings clock gate
-       (run 22). The sign-off ``clocks`` check, which the die's balance
-       rests on, passed.
+     - PASS (run 25): trunk share on M6-M7 90.9%, clock transition 40.6
+       ps; the sign-off ``clocks`` check passed at every corner.
    * - Views
-     - ``make views`` wrote 32 files from run 22's databases (manifest
-       excerpt in ``runs/22_views_manifest.tsv``). The manifest names the
-       top's run as SIGNOFF OPEN: the views carry the open transitions
-       above. Nothing reads the top's own LEF and Liberty views, and no
-       run judges either Liberty view against its layout.
+     - ``make views`` on run 25's databases: see doc/release.rst,
+       section Release 1.1. Nothing reads the top's own LEF and Liberty
+       views, and no run judges either Liberty view against its layout.
    * - Bump sites
      - Assumed, not yet confirmed by the die's bump map.

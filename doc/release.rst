@@ -4,7 +4,7 @@ Zander-HIST release notes
 A release of Zander-HIST is the two hardened levels, ``hist_channel`` and
 ``zander_hist``, built by ``make`` from one commit, judged by the sign-off
 command ``signoff`` and handed over as the views that ``make views`` writes.
-Release 1.0 needs SIGNOFF PASS at both levels from one ``make signoff`` on a
+A release needs SIGNOFF PASS at both levels from one ``make signoff`` on a
 clean checkout, a ``signoff run ... --release`` of each level with nothing
 open, and the project's own checks passing (flat timing, clock checks,
 drop shares, floorplan, scan shift, SLVT share and the four-state reset
@@ -28,6 +28,72 @@ checks. It goes on after a failed step and fails at the end if any step
 did. ``make views`` stops when a database is not the one that its sign-off
 run judged, so the views always belong to the runs named in their
 manifest (``build/views/MANIFEST.tsv``).
+
+Release 1.1
+-----------
+
+Release 1.1 is run 25 (``runs/25_release.rst``), at commit ``6330fa7``,
+and the current release. **Both levels are signed off.** It was built by
+``make signoff`` in the clone of runs 22 to 24, whose build folder held
+those runs' stage databases: the content stamps rebuilt the top from its
+spacing ECO stage on (new in ``6330fa7``) and reused every earlier stage
+of both levels, whose inputs had not changed. The build folder was
+therefore not empty; the last build of both levels into an empty folder is
+release 1.0's. The documents and records were brought up to date with run
+25's figures in the commit that carries this section; the design,
+constraints and flow are those of ``6330fa7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - Result in run 25
+   * - ``hist_channel`` sign-off
+     - SIGNOFF PASS, 28 checks passed (setup +74.5 ps, hold +10.4 ps,
+       35.35 mW)
+   * - ``hist_channel`` ``--release``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``zander_hist`` sign-off
+     - SIGNOFF PASS, 29 checks passed (setup +0.6 ps at SS, hold +4.1 ps
+       at FF, 287.34 mW, no routing marker, no DRC)
+   * - ``zander_hist`` ``--release``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``--record``
+     - top recorded (second clone at ``6330fa7`` on the same build
+       folder): SIGNOFF PASS, 28 checks passed, ``record`` not applicable
+       while recording; its 14 figures went into ``runs/signoff.csv`` in
+       place of run 22's (setup +0.608 ps, hold +4.116 ps, 287.344 mW,
+       3,182.8 um2, 520,844 um of wire). The channel's rows stay run 22's;
+       its database has not changed.
+   * - Flat timing across both levels
+     - PASS at SS and FF: setup +0.6 ps, hold +4.6 ps; ``core_clk``
+       insertion 594.2 ps, skew 93.5 ps
+   * - Top clock check
+     - PASS: trunk share 90.9% on M6-M7, clock transition 40.6 ps
+   * - Drop shares, top floorplan, SLVT shares, scan shift, reset X,
+       four-pocket proof
+     - PASS
+   * - ``make views``
+     - 32 files from run 25's databases (both levels judged SIGNOFF
+       PASS), manifest at commit ``6330fa7``; excerpt in
+       ``runs/25_views_manifest.tsv``
+
+The views are those listed under release 1.0 below, written by the same
+``make views``; the manifest now names both sign-off runs as SIGNOFF PASS.
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's setup margin at SS is +0.6 ps (``u_core_ctrl``'s statistics
+  select) and its hold margin at FF +4.1 ps.
+- The router's checker misses spacings beside the tree's wide rule wires
+  unless they are drawn as rectangles too; the spacing ECO stage relies on
+  that form of the check (review case S20).
+- The register files have a typical-only model; their timing and power are
+  estimates.
+- Nothing reads the top's own LEF and Liberty views, and no run judges
+  either level's Liberty view against its layout.
+- The further weaknesses of the README's list stand.
 
 Release 1.0
 -----------

@@ -117,7 +117,9 @@ Results
        levels' runs SIGNOFF PASS (excerpt in ``25_views_manifest.tsv``)
    * - ``--record`` of the top (second clone at ``6330fa7`` on the same
        build folder)
-     - TOP_RECORD
+     - SIGNOFF PASS, 28 checks passed (``record`` not applicable while
+       recording); 14 figures written to ``runs/signoff.csv`` in place of
+       run 22's
 
 The routed top is in ``25_top_routed.png``.
 

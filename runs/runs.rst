@@ -269,3 +269,16 @@ standard-cell area without taps and fill.
      - 0
      - 0 markers after the routing ECO; 9 in the sign-off routing check
      - 3,182.8
+   * - `25 <25_release.rst>`_
+     - ``6330fa7``
+     - top from the new spacing ECO stage in the clean clone: signal nets
+       beside the tree's wide wires routed again
+     - sign-off, both levels SIGNOFF PASS (top 29 checks); flat timing,
+       clock, drop-share, SLVT, floorplan and scan-shift checks PASS;
+       ``make signoff`` exit 0
+     - +0.6
+     - 0
+     - +4.1 (flat +4.6)
+     - 0
+     - 0 markers after the spacing ECO; routing check PASS
+     - 3,182.8
