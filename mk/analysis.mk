@@ -41,11 +41,12 @@ flat-timing: $(TOP_FINAL_V) $(TOP_FINAL_SPEF_SS) $(TOP_FINAL_SPEF_FF) $(CHANNEL_
 	  --channel-netlist $(CHANNEL_FINAL_V) --channel-spef $(CHANNEL_FINAL_SPEF) \
 	  --channel-reports $(ANALYSIS_CHANNEL)/../reports --out $(ANALYSIS)/flat
 
-# Three broken inputs, each of which must stop the run with its own message: a channel netlist
-# whose module has another name, so that every copy is a black box, a channel SPEF cut after
-# its first thousand nets, so that every copy is short of parasitics, and an insertion limit of
-# 100 ps, which the routed tree must break.
-flat-timing-selftest: $(TOP_FINAL_V) $(TOP_FINAL_SPEF_SS) $(CHANNEL_FINAL_V) $(CHANNEL_FINAL_SPEF) | grade
+# Broken inputs, each of which must stop the run with its own message: a channel netlist whose
+# module has another name, so that every copy is a black box, a channel SPEF cut after its first
+# thousand nets, so that every copy is short of parasitics, insertion and skew limits that the
+# routed tree must break, and the channel's views as the model writer left them, without the
+# grade. The view rewrite must stop on a bare view whose first setup margin is 5 ps off.
+flat-timing-selftest: $(TOP_FINAL_V) $(TOP_FINAL_SPEF_SS) $(TOP_FINAL_SPEF_FF) $(CHANNEL_FINAL_V) $(CHANNEL_FINAL_SPEF) | grade
 	rm -rf $(ANALYSIS_SELFTEST)/flat
 	mkdir -p $(ANALYSIS_SELFTEST)/flat
 	sed 's/^module hist_channel /module hist_channel_other /' $(CHANNEL_FINAL_V) > $(ANALYSIS_SELFTEST)/flat/no_module.v
@@ -55,7 +56,12 @@ flat-timing-selftest: $(TOP_FINAL_V) $(TOP_FINAL_SPEF_SS) $(CHANNEL_FINAL_V) $(C
 	$(call expect_failure,flat timing on a short channel SPEF,$(ANALYSIS_SELFTEST)/flat/short_spef.log,FAIL: parasitics incomplete,FLOW_HOME=$(FLOW_HOME) $(FLAT_TIMING) --corners SS --no-views --top-netlist $(TOP_FINAL_V) --top-spef-ss $(TOP_FINAL_SPEF_SS) --top-spef-ff $(TOP_FINAL_SPEF_SS) --channel-netlist $(CHANNEL_FINAL_V) --channel-spef $(ANALYSIS_SELFTEST)/flat/short.spef --out $(ANALYSIS_SELFTEST)/flat/short_spef)
 	$(call expect_failure,flat timing against a 100 ps insertion limit,$(ANALYSIS_SELFTEST)/flat/low_insertion.log,core_clk insertion .* over 100,FLOW_HOME=$(FLOW_HOME) $(FLAT_TIMING) --corners SS --no-views --max-insertion 100 --top-netlist $(TOP_FINAL_V) --top-spef-ss $(TOP_FINAL_SPEF_SS) --top-spef-ff $(TOP_FINAL_SPEF_SS) --channel-netlist $(CHANNEL_FINAL_V) --channel-spef $(CHANNEL_FINAL_SPEF) --channel-reports $(ANALYSIS_CHANNEL)/../reports --out $(ANALYSIS_SELFTEST)/flat/low_insertion)
 	$(call expect_failure,flat timing against a 50 ps skew limit,$(ANALYSIS_SELFTEST)/flat/low_skew.log,core_clk skew .* over 50,FLOW_HOME=$(FLOW_HOME) $(FLAT_TIMING) --corners SS --no-views --max-skew 50 --top-netlist $(TOP_FINAL_V) --top-spef-ss $(TOP_FINAL_SPEF_SS) --top-spef-ff $(TOP_FINAL_SPEF_SS) --channel-netlist $(CHANNEL_FINAL_V) --channel-spef $(CHANNEL_FINAL_SPEF) --channel-reports $(ANALYSIS_CHANNEL)/../reports --out $(ANALYSIS_SELFTEST)/flat/low_skew)
-	@echo "PASS: flat timing failed on all four broken inputs"
+	$(call expect_failure,flat timing on the channel's bare views,$(ANALYSIS_SELFTEST)/flat/bare_views.log,channel views optimistic,FLOW_HOME=$(FLOW_HOME) $(FLAT_TIMING) --corners FF --views $(TOP_VIEWS)/bare --top-netlist $(TOP_FINAL_V) --top-spef-ss $(TOP_FINAL_SPEF_SS) --top-spef-ff $(TOP_FINAL_SPEF_FF) --channel-netlist $(CHANNEL_FINAL_V) --channel-spef $(CHANNEL_FINAL_SPEF) --channel-reports $(ANALYSIS_CHANNEL)/../reports --out $(ANALYSIS_SELFTEST)/flat/bare_views)
+	perl -0pe 's/(setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)/$$1.($$2+5)/e' \
+	  $(TOP_VIEWS)/bare/hist_channel_ss.lib > $(ANALYSIS_SELFTEST)/flat/shifted_ss.lib
+	! cmp -s $(TOP_VIEWS)/bare/hist_channel_ss.lib $(ANALYSIS_SELFTEST)/flat/shifted_ss.lib
+	$(call expect_failure,view rewrite on a shifted setup margin,$(ANALYSIS_SELFTEST)/flat/shifted.log,margins and slacks disagree,$(PYTHON) scripts/view_liberty.py --raw $(ANALYSIS_SELFTEST)/flat/shifted_ss.lib --slacks $(TOP_VIEWS)/bare/hist_channel_ss_slacks.txt --grade constraints/grade.sdc --side late --out $(ANALYSIS_SELFTEST)/flat/shifted_out.lib --report $(ANALYSIS_SELFTEST)/flat/shifted_report.txt)
+	@echo "PASS: flat timing failed on all five broken inputs, the view rewrite on a shifted margin"
 
 # Static drop shares
 # Power at sign-off's typical corner, the top fed at the bump sites of its sign-off configuration.

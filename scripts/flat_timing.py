@@ -2,6 +2,7 @@
 """Flat timing of zander_hist across the channel boundary, compared with the top's own timing on the channel views."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -133,14 +134,17 @@ def main():
         os.remove(os.path.join(args.out, name))
     spefs = {"SS": args.top_spef_ss, "FF": args.top_spef_ff}
 
+    # Sessions side by side, each with its own thread count
+    sessions = [(model, corner) for corner in args.corners for model in ("views", "flat")
+                if not (model == "views" and args.no_views)]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(sessions)) as pool:
+        futures = {session: pool.submit(run_session, session[0], session[1], args, spefs[session[1]])
+                   for session in sessions}
     results = {}
     failures = []
-    for corner in args.corners:
-        for model in ("views", "flat"):
-            if model == "views" and args.no_views:
-                continue
-            results[model, corner], missed = run_session(model, corner, args, spefs[corner])
-            failures += missed
+    for session in sessions:
+        results[session], missed = futures[session].result()
+        failures += missed
 
     lines = ["Flat timing of zander_hist: %s with %s channel copies of %s"
              % (args.top_netlist, results["flat", args.corners[0]]["channels"][0], args.channel_netlist), ""]
@@ -203,6 +207,48 @@ def main():
         lines.append("  worst paths out of a channel:")
         for path in flat["path_out_of_channel"][:3]:
             lines.append("    " + path)
+        lines.append("")
+
+    # Channel pin groups, views against flat timing of the same paths in every copy
+    # A positive difference means the views are optimistic. The checks that bind at each corner
+    # (setup at SS, hold at FF) must never be; the other two are reported.
+    if not args.no_views:
+        lines.append("Channel pin groups, views minus flat over the eight copies (ps; positive = views optimistic)")
+        lines.append("  %-6s %-6s %-15s %8s %8s %16s" % ("corner", "check", "group", "flat", "views", "views - flat"))
+        for corner in args.corners:
+            for check, kind in (("max", "setup"), ("min", "hold")):
+                binding = kind == CORNERS[corner]
+                table = {}
+                for model in ("flat", "views"):
+                    for entry in results[model, corner].get("group_" + check, []):
+                        copy, group, slack = entry.split()
+                        table.setdefault(group, {}).setdefault(model, {})[copy] = \
+                            None if slack == "none" else float(slack)
+                if not table:
+                    failures.append("no pin group slacks at %s %s" % (corner, kind))
+                for group, models in table.items():
+                    flat_slacks = models.get("flat", {})
+                    view_slacks = models.get("views", {})
+                    if set(flat_slacks) != set(view_slacks) or len(flat_slacks) != 8:
+                        failures.append("pin group %s at %s %s: %d flat and %d view copies"
+                                        % (group, corner, kind, len(flat_slacks), len(view_slacks)))
+                        continue
+                    pairs = [(view_slacks[copy], flat_slacks[copy]) for copy in flat_slacks]
+                    timed = [(view, flat) for view, flat in pairs if view is not None and flat is not None]
+                    if len(timed) != len(pairs):
+                        untimed = "untimed in %d views and %d flat copies" % (
+                            sum(view is None for view, _ in pairs), sum(flat is None for _, flat in pairs))
+                        lines.append("  %-6s %-6s %-15s %s" % (corner, kind, group, untimed))
+                        if binding and any((view is None) != (flat is None) for view, flat in pairs):
+                            failures.append("pin group %s at %s %s %s" % (group, corner, kind, untimed))
+                        continue
+                    differences = [view - flat for view, flat in timed]
+                    lines.append("  %-6s %-6s %-15s %8.1f %8.1f %7.1f to %6.1f%s" % (
+                        corner, kind, group, min(flat for _, flat in timed), min(view for view, _ in timed),
+                        min(differences), max(differences), "" if binding else "  (not binding)"))
+                    if binding and max(differences) > 0.05:
+                        failures.append("channel views optimistic by %.1f ps on %s at %s %s"
+                                        % (max(differences), group, corner, kind))
         lines.append("")
 
     with open(os.path.join(args.out, "flat_timing.txt"), "w") as handle:

@@ -236,6 +236,41 @@ foreach {group count options} $groups {
   puts "$group: [expr {[clock seconds] - $started}] s"
 }
 
+# Channel pin groups, copy by copy
+# Setup and hold both, since each corner's view serves both checks at the top.
+set pin_groups {
+  ingress {ts_*} settings {rate_*} reset {rst_n} statistics_in {stat_snap stat_sel*}
+  scan_in {scan_en scan_in*} statistics_out {stat_data*} records {rec_*} ready {ready}
+  scan_out {scan_out*}
+}
+set started [clock seconds]
+foreach inst $channels {
+  set copy [get_full_name $inst]
+  set path [string map {[ \\[ ] \\]} $copy]
+  foreach {group patterns} $pin_groups {
+    set pins {}
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet $path/$pattern]
+    }
+    if {![llength $pins]} {
+      fail "no pins $patterns on $copy"
+    }
+    set input [expr {[get_property [lindex $pins 0] direction] eq "input"}]
+    set through [expr {$input && $model eq "views" ? "-to" : "-through"}]
+    foreach group_check {max min} {
+      set path_ends [find_timing_paths -path_delay $group_check $through $pins -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $path_ends]} {
+        set slack [format %.1f [sta::time_sta_ui [[lindex $path_ends 0] slack]]]
+      } else {
+        set slack none
+      }
+      summary "group_$group_check" "$copy $group $slack"
+    }
+  }
+}
+puts "pin groups: [expr {[clock seconds] - $started}] s"
+
 # Clock tree over both levels
 report_clock_skew -digits 1 >> $report
 report_clock_latency -digits 1 >> $report

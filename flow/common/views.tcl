@@ -81,7 +81,7 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-# The die applies the grade derates to the view's arcs, so the view is written without them.
+# The model writer sets the derates aside in any case.
 unset_timing_derate
 
 # Parasitics, the kit's one set of extraction rules
@@ -96,8 +96,19 @@ write_spef $spef_file
 read_spef $spef_file
 
 # Timing view
+# The channel's view is rewritten with the grade inside, as the top's own flow reads it. The top's
+# view is handed over as the model writer gives it, without the grade (see the integration notes).
 set lib_name ${level}_[string tolower $corner]
-write_timing_model -library_name $lib_name $out/$lib_name.lib
+if {$level eq "hist_channel"} {
+  write_timing_model -library_name $lib_name $work/${lib_name}_bare.lib
+  source flow/common/view_arcs.tcl
+  view_arc_slacks core_clk constraints/grade.sdc {5 25 50} {5 30 80} $work/${lib_name}_slacks.txt
+  exec python3 scripts/view_liberty.py --raw $work/${lib_name}_bare.lib --slacks $work/${lib_name}_slacks.txt \
+    --grade constraints/grade.sdc --side [expr {$corner eq "FF" ? "early" : "late"}] \
+    --out $out/$lib_name.lib --report $work/${lib_name}_rewrite.txt >@stdout 2>@stderr
+} else {
+  write_timing_model -library_name $lib_name $out/$lib_name.lib
+}
 
 # Abstract, once
 if {$corner eq "SS" && $level ne "zander_hist"} {

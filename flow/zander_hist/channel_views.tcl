@@ -51,7 +51,7 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# The top applies the grade derates to the view's arcs, so the view is written without them.
+# The model writer sets the derates aside in any case.
 unset_timing_derate
 
 # Parasitics
@@ -87,8 +87,19 @@ if {$routed} {
 }
 
 # Timing view
+# The model writer drops the grade, so the view is rewritten from the port slacks with the grade
+# set, over a grid of clock and data slews. The late corners' clock-to-output arcs hold the latest
+# arrival and the fast one's the earliest, each divided by the cell derate that the top applies.
 set lib_name hist_channel_[string tolower $corner]
-write_timing_model -library_name $lib_name $views_dir/$lib_name.lib
+set bare_dir $views_dir/bare
+file mkdir $bare_dir
+write_timing_model -library_name $lib_name $bare_dir/$lib_name.lib
+
+source flow/common/view_arcs.tcl
+view_arc_slacks core_clk constraints/grade.sdc {5 25 50} {5 30 80} $bare_dir/${lib_name}_slacks.txt
+exec python3 scripts/view_liberty.py --raw $bare_dir/$lib_name.lib --slacks $bare_dir/${lib_name}_slacks.txt \
+  --grade constraints/grade.sdc --side [expr {$corner eq "FF" ? "early" : "late"}] \
+  --out $views_dir/$lib_name.lib --report $bare_dir/${lib_name}_rewrite.txt >@stdout 2>@stderr
 
 # Abstract, once
 if {$corner eq "SS"} {

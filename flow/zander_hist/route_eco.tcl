@@ -33,9 +33,10 @@ set sizing [expr {![info exists ::env(ROUTE_ECO_SIZING)] || $::env(ROUTE_ECO_SIZ
 # hold buffers of run 20's FF report)
 set hold_target 5.0
 set hold_step 8.0
-# Hold target on a channel's input pins: the channel's view put channel 0's scan inputs 7.5 to
-# 9.7 ps above flat timing at FF (run 21, review case S19), so 5 ps plus 11 ps.
-set block_hold_target 16.0
+# Hold target on a channel's input pins. The channel's views now carry the grade and sit on the
+# pessimistic side of flat timing at every input group (review case S21), so the channel's pins
+# need no more than the top's own target. Run 21's views, without the grade, had needed 16 ps.
+set block_hold_target $hold_target
 
 # Pins over the limit, from a session of its own that extracts and writes the SPEF
 set eco_list $top_build/stages/10_route_eco.txt

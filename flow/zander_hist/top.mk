@@ -45,6 +45,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/hist_channel.lef $(TOP_VIEWS)/hist_channel_ss.lib
   $(TOP_VIEWS)/hist_channel_tt.lib $(TOP_VIEWS)/hist_channel_ff.lib
 
 $(TOP_STAMPS)/views: $(TOP_CHANNEL_ODB) flow/zander_hist/channel_views.tcl flow/zander_hist/libraries.tcl \
+  flow/common/view_arcs.tcl scripts/view_liberty.py \
   constraints/hist_channel.sdc constraints/grade.sdc TOP_FORCE | grade
 	$(top_stamp)
 
