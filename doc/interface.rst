@@ -285,8 +285,8 @@ dwell with no counts gives p = 0, hypothesis 0 and zero counts.
    * - 2
      - Orphan hits were dropped in this dwell
    * - 1
-     - Collision: the previous record of this channel was dropped in the
-       collector
+     - Collision: the previous record of this channel was dropped in a
+       collision in the collector
    * - 0
      - Rates changed: an apply or reload reached this channel between the
        previous dwell start and this dwell's start. The first record after a
@@ -304,7 +304,8 @@ channel 0 first.
 sampled on the same edge can fall on the same output cycle (when
 n_a + a = n_b + b). The lower channel's record is sent. The other is
 dropped, the collision counter of its channel increments, and the next
-record of its channel sets the collision flag.
+record of its channel sets the collision flag. Records of a disabled channel
+take no part in collisions (see `Channel enable`_).
 
 Hardened channel ports
 ----------------------
@@ -439,10 +440,12 @@ They are read through snapshots (see ``SNAPSHOT``).
      - Ignored dwell ends
    * - 4
      - RECORDS
-     - Records produced by the channel
+     - Records produced by the channel, whether the collector sends them or
+       not
    * - 6
      - COLLISIONS
-     - Records of this channel dropped in the collector (held in the top)
+     - Records of this channel dropped in a collision in the collector (held
+       in the top)
    * - 8 + h
      - UPDATES_h
      - In-range updates of hypothesis h
@@ -468,7 +471,9 @@ complete with OKAY and no effect.
    * - 0x000
      - ID
      - RO
-     - 0x5A48_0800 + H
+     - 0x5A48_0810 + H (0x5A48_0814 in this design). Bits 7:4 give the
+       revision of the register map: 1 with ENABLE, from release 1.3, and 0
+       in releases 1.0 to 1.2, which read 0x5A48_0804.
    * - 0x004
      - STATUS
      - RO
@@ -484,6 +489,11 @@ complete with OKAY and no effect.
      - WO
      - Any write copies every counter of every channel to its snapshot
        register. Reads zero.
+   * - 0x010
+     - ENABLE
+     - RW
+     - Staging channel enable, bit c for channel c, in bits 7:0 (see
+       `Channel enable`_). Release 1.3 on; earlier releases read zero here.
    * - 0x100 + 0x80c + 4h
      - RATE_h
      - RW
@@ -502,8 +512,8 @@ complete with OKAY and no effect.
      - RO
      - Snapshot of counter k of channel c (k = 0 to 15)
 
-Reset values: RATE_h 0, SEED 0xACE1, DITHER 0. The applied set has the same
-reset values. Unused register bits read zero.
+Reset values: RATE_h 0, SEED 0xACE1, DITHER 0, ENABLE 0xFF. The applied set
+has the same reset values. Unused register bits read zero.
 
 **Held transfers.** While a handshake to the core is in progress, every
 write (APPLY and SNAPSHOT included) is held with wait states until it ends.
@@ -547,6 +557,117 @@ begun always ends with one copy. After its reset the core side ignores
 no APPLY has been written since the last ``HRESETn``, that is the reset
 values. SNAPSHOT and STAT_k reads use the same handshake with a command
 and address that are also stable while it runs.
+
+Channel enable
+--------------
+
+A channel whose laser or detector has failed can be taken out of service
+with ENABLE, which release 1.3 adds to the top as an ECO. Its records then stop at the collector. They are not sent, and
+they leave their output cycles to the other channels. The channel itself
+runs and counts as before, and the enable never reaches the hardened
+channel. In normal operation every channel is enabled.
+
+The enable is a channel setting like the rates. Bit c of ENABLE is the
+staging enable of channel c, the applied set holds an applied enable for
+every channel, and each apply or reload copies it into the channel's active
+enable on the same edge as the rates. We call that edge the copy edge. The
+active enable of channel c sits at the collector stage of channel c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Clock
+     - Reset value
+     - Changes
+   * - Staging, ENABLE bits 7:0
+     - ``HCLK``
+     - 0xFF on ``HRESETn``
+     - On a write to ENABLE
+   * - Applied
+     - ``HCLK``
+     - 0xFF on ``HRESETn``, unless an apply is in flight
+     - On an APPLY write
+   * - Active, one bit at each collector stage
+     - ``core_clk``
+     - 1 from the core reset until the reload
+     - On the copy edge of every apply and reload
+
+**Where it acts.** The collector stage of channel c samples the record of a
+dwell-end beat sampled at edge n on edge n + 144 (see `Hardened channel
+ports`_). If the active enable of channel c is 1 it takes the record, and if
+it is 0 it drops it. The enable is read as it stood before that edge, so a
+record sampled on the copy edge itself is judged by the old enable and every
+record sampled on a later edge by the new one. For a copy edge E, the new
+enable acts on the records of dwell-end beats sampled at E - 143 or later.
+A record that has entered the chain is never recalled. It goes on to
+``res_*`` or meets a collision exactly as before, even if its channel is
+disabled meanwhile, and a collision drop of it is counted and flagged as
+usual.
+
+The rates take effect at the next dwell start, but the enable acts at once.
+New rates govern the dwells that start at edge E - 1 or later, so up to two
+records of a channel that are judged by the new enable can still come from
+dwells that ran on the old settings. The first record on the new settings
+is the first one with bit 0 set, as for any apply. An apply that changes
+only ENABLE is still an apply, so it sets bit 0 in the next dwell of every
+channel. For example, with
+E = 1000, channel 3's record of a dwell that ended at edge 856 is sampled on
+edge 1000 and judged by the old enable, the record of a dwell that ended at
+857 is sampled on edge 1001 and judged by the new one, and a dwell that
+starts at 999 runs on the new rates.
+
+**Disabled records.** A record that the enable drops at its stage is not
+sent. A record arriving from upstream on the same edge passes the stage as
+if channel c had no record, so neither record is dropped in a collision, no
+collision counter increments and no collision flag is set. The RECORDS
+counter of channel c still counts the record, and every other counter of
+the channel behaves as before. Each record of channel c that reaches its
+stage clears the channel's collision flag, whether the stage takes it or
+drops it. A record that is sent therefore has the collision flag set only
+if the channel's record just before it was dropped in a collision. Records
+of enabled channels keep their latency (n + 146 + c), their fields and their
+counters. With every channel disabled ``res_valid`` stays low.
+
+When the copy edge is the edge on which stage c samples a record of channel
+c and another record arrives from upstream, the old enable decides and the
+new one acts from the next edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Active enable before the edge
+     - Record of channel c
+     - Record from upstream
+     - Collision
+   * - 1
+     - Taken
+     - Dropped
+     - Counted against the upstream record's channel, which flags its next
+       record
+   * - 0
+     - Dropped
+     - Passes
+     - None
+
+**Resets.** The active enable of every channel is 1 from the core reset
+until the reload. No record can reach the collector in that time, because
+the channels produce none before the block is ready, so this value cannot
+be seen at the ports. The reload copies the applied set as it stands. A
+channel that was disabled before a core reset alone is therefore disabled
+again after it, and every channel is enabled when no APPLY has been written
+since the last ``HRESETn``. ``HRESETn`` alone resets the staging and applied
+enables as it resets the other staging registers and the applied set (see
+`Clocks and resets`_), and the core keeps its active enable until the next
+apply or reload.
+
+**Register access.** ENABLE is a staging register at 0x010. Bits 7:0 are
+read and written, and bits 31:8 read zero and ignore writes. A read returns
+the staging value, not the applied or active enable. Like the other staging
+registers, ENABLE takes one wait state on a read, has its writes held while
+a handshake is in progress, and is read and written as usual during a core
+reset, where an APPLY loads the applied enable for the reload. SNAPSHOT
+writes and STAT_k reads leave the enable alone.
 
 Test ports
 ----------

@@ -464,3 +464,159 @@ staging registers and, unless an apply is in flight, the applied set. The
 core keeps running with the settings it has. The interface specification
 gives the exact rules, including what happens to transfers during a core
 reset.
+
+Channel enable ECO
+------------------
+
+The channel enable of the interface specification ("Zander-HIST interface",
+section "Channel enable") goes into the released top as an ECO. The
+channel, its views, the floorplan and the clock tree stay as they are. We
+add 24 flops and their logic to the top's netlist, place them in free sites
+and route them into the routed database.
+
+On ``HCLK``, ENABLE is an 8-bit staging register behind its own clock gate,
+which opens on a write to 0x010 or on ``HRESETn``. Its write and read
+decode the registered data-phase address, as the other registers do. The
+eight applied enables have one more clock gate, which takes the same enable
+as the applied set's gates, so they are loaded and reset with the rest of
+the applied set. They cross into ``core_clk`` as held data under the same
+943 ps limit, and the sign-off crossing entry for the applied set must
+cover them. A read of 0x010 adds one AND-OR term to each of bits 7:0 of the
+read data.
+
+On ``core_clk``, each collector stage gets an active enable flop, set by the
+stage's own reset copy and loaded from its applied bit while ``rate_load``
+is high, which is the edge on which the rate copies load. An AND of
+``rec_valid[c]`` with that flop replaces ``rec_valid[c]`` in the stage's
+collision term, its valid input and its data select. The collision flag
+keeps ``rec_valid[c]`` as its clear, because a disabled record must still
+clear it.
+
+Each active enable flop and its gates are placed beside their collector
+stage in the east column, in that stage's slice. The applied enables and
+their gate go in the north band at its east end, above the column, and the
+staging flops, the decode and the read terms beside the register file. The top is 7.8% utilized (run 22), so both areas
+have free sites and no existing cell has to move.
+
+The estimate counts the cells that an ECO adds to the routed netlist, gate
+by gate from the structure above. Resynthesis could merge some of them into
+existing gates, but the ECO does not resynthesize.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Flops
+     - Other cells
+     - Derivation
+   * - Staging enable
+     - North band
+     - 8 (``HCLK``)
+     - 15
+     - One clock gate. Eight OR2 put the reset value 1 on the data inputs,
+       as for the seed's set bits. Four cells decode word address 0x004
+       from ten address bits, and an AND2 and an OR2 form the gate enable
+       with ``write_commit`` and ``HRESETn``
+   * - Applied enable
+     - North band
+     - 8 (``HCLK``)
+     - 9
+     - One clock gate, and one OR2 each for the reset value 1
+   * - Read term
+     - North band
+     - 0
+     - 9
+     - One AND-OR for each of bits 7:0 and one select
+   * - Active enable
+     - East column
+     - 8 (``core_clk``)
+     - 24
+     - Per stage an AOI22 for the load, an inverter of ``rate_load`` and a
+       NAND2 with the stage reset for the set
+   * - Take gate
+     - East column
+     - 0
+     - 8
+     - One AND2 per stage
+   * - Repeaters
+     - North band and east column
+     - 0
+     - 36
+     - One per channel pitch (80 um) of wire, the spacing that the scan
+       inputs were given in the west column. The applied enable of channel c
+       runs about 48 + 80c um to its stage (28 repeaters for the eight),
+       and the ``rate_load`` branch about 690 um to stage 7 (8 repeaters)
+   * - Total
+     -
+     - 24
+     - 101
+     - 125 cells
+
+The ECO's targets follow from the estimate. The repeaters are the uncertain
+part, because their number depends on the routes the ECO finds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal
+     - Derivation
+   * - ``cells_added``
+     - 125
+     - 24 flops, 63 gates, 2 clock gates and 36 repeaters, as above
+   * - ``cells_removed``
+     - 0
+     - Every existing gate keeps its function. The take gate is inserted in
+       front of existing pins, and the decode and read terms sit beside the
+       existing logic.
+   * - ``cells_moved``
+     - 0
+     - Free sites beside every new cell. Moving an existing cell would
+       disturb the routed clock tree and its balance, which run 25 closed.
+   * - ``nets_rerouted``
+     - 84
+     - Existing nets whose pins change: ``rec_valid[c]`` (8), the stage
+       reset copies (8), the ``core_clk`` leaf nets at the stages (8),
+       ``rate_load`` (1), the ``HCLK`` leaf net of the two new gates and the
+       applied set's gate enable (2), the inverted ``HRESETn``,
+       ``write_commit`` and ``data_block`` (3), ``HWDATA[7:0]`` (8), the
+       address bits into the decode (10), the data inputs of
+       ``HRDATA[7:0]`` (8), the scan hops of chains 8 and 9 that the new
+       flops split (24) and the ``scan_en`` leaf nets of the new flops and
+       gates (4)
+
+The new flops join the top's own chains, so only chains 8 and 9 grow. The
+longest chain is still chain 7 with 4,128 flops, so the shift time of a
+load does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops before
+     - Added
+     - Flops after
+   * - 8
+     - ``core_clk``
+     - 1,983
+     - 8 active enables
+     - 1,991
+   * - 9
+     - ``HCLK``
+     - 1,401
+     - 8 staging and 8 applied enables
+     - 1,417
+
+Three paths are new. ``rate_load`` must reach channel 7's stage in one
+cycle, about 690 um from the north band. Its branch to the west column's
+rate copies already closes in one cycle over a similar distance. It cannot
+be given a register stage, because the enable would then change one edge
+after the rates, which the interface specification does not allow. If it
+misses, the branch is sized up or moved to upper layers instead. The take
+gate adds one AND2 between ``rec_valid[c]`` and the stage's data select,
+beside the channel's east pins. The applied enables cross under the 943 ps
+limit over up to 610 um, as the applied settings already do down the west
+column. Hold on the three paths must be repaired at FF, as in the hold
+stage.
