@@ -121,3 +121,4 @@ signoff:
 -include mk/channel_backend.mk
 -include mk/analysis.mk
 -include mk/views.mk
+-include mk/eco.mk

@@ -548,14 +548,15 @@ synchronised by two stages into the other domain:
    when the ``HCLK`` side sees ``ack`` low.
 
 The applied set only changes while ``req`` and the synchronised ``ack`` are
-both low, or while the synchronised core reset is asserted. ``HRESETn`` lowers ``req`` only when the synchronised ``ack`` is
+both low, or while the synchronised core reset is asserted, or under
+``HRESETn`` while a SNAPSHOT or STAT_k handshake runs, which never reads it. ``HRESETn`` lowers ``req`` only when the synchronised ``ack`` is
 high or the synchronised core reset is asserted. The ``HCLK`` side
 synchronises the core's stretched internal reset, not the pin, so a handshake that has
 begun always ends with one copy. After its reset the core side ignores
 ``req`` until it has seen it low. It then raises a reload request, which the
 ``HCLK`` side answers with a handshake of the applied set as it stands. If
-no APPLY has been written since the last ``HRESETn``, that is the reset
-values. SNAPSHOT and STAT_k reads use the same handshake with a command
+no APPLY has been written since an ``HRESETn`` that met no apply or reload
+in flight, that is the reset values. SNAPSHOT and STAT_k reads use the same handshake with a command
 and address that are also stable while it runs.
 
 Channel enable
@@ -586,7 +587,7 @@ active enable of channel c sits at the collector stage of channel c.
      - On a write to ENABLE
    * - Applied
      - ``HCLK``
-     - 0xFF on ``HRESETn``, unless an apply is in flight
+     - 0xFF on ``HRESETn``, unless an apply or reload is in flight
      - On an APPLY write
    * - Active, one bit at each collector stage
      - ``core_clk``
@@ -617,6 +618,27 @@ edge 1000 and judged by the old enable, the record of a dwell that ended at
 857 is sampled on edge 1001 and judged by the new one, and a dwell that
 starts at 999 runs on the new rates.
 
+**Copy edge.** Outside a core reset, the copy edge of an APPLY is the fourth
+or fifth rising edge of ``core_clk`` after the ``HCLK`` edge that ends the
+APPLY's data phase, 2.8 to 4.7 ns after it. The first stage of the core's
+``req`` synchroniser catches ``req`` on the first or the second edge, the
+second stage passes it on the next, ``rate_load`` is registered on the edge
+after that, and the copy is made on the following edge. An APPLY held behind another handshake
+ends its data phase when it is released. After a core reset, the reload's
+``req`` rises on the third or fourth ``HCLK`` edge after the ``core_clk``
+edge on which the core leaves reset, and its copy edge follows as for an
+APPLY. At the nominal clocks that is the 9th to the 15th ``core_clk`` edge
+after the core leaves reset (7.8 to 14.7 ns). If ``HRESETn`` is low then,
+the reload's ``req`` rises on the first ``HCLK`` edge that samples
+``HRESETn`` high.
+
+An APPLY can meet the reload after a core reset. If its write completes
+before the reload's ``req`` rises or on the same edge, one handshake copies
+the set that it wrote. An APPLY accepted later is held until the reload has
+ended and makes a second copy with its own copy edge. The first record of
+every channel after the reset has bit 0 set either way, and a second copy
+sets it again in the next dwell of every channel.
+
 **Disabled records.** A record that the enable drops at its stage is not
 sent. A record arriving from upstream on the same edge passes the stage as
 if channel c had no record, so neither record is dropped in a collision, no
@@ -627,7 +649,10 @@ stage clears the channel's collision flag, whether the stage takes it or
 drops it. A record that is sent therefore has the collision flag set only
 if the channel's record just before it was dropped in a collision. Records
 of enabled channels keep their latency (n + 146 + c), their fields and their
-counters. With every channel disabled ``res_valid`` stays low.
+counters. When every channel is disabled at copy edge E, the records already
+in the chain still leave. The last of them is channel 7's record sampled on
+E, in the cycle sampled at E + 9, and ``res_valid`` is low from the cycle
+sampled at E + 10 on.
 
 When the copy edge is the edge on which stage c samples a record of channel
 c and another record arrives from upstream, the old enable decides and the
@@ -651,15 +676,35 @@ new one acts from the next edge:
      - None
 
 **Resets.** The active enable of every channel is 1 from the core reset
-until the reload. No record can reach the collector in that time, because
-the channels produce none before the block is ready, so this value cannot
-be seen at the ports. The reload copies the applied set as it stands. A
-channel that was disabled before a core reset alone is therefore disabled
-again after it, and every channel is enabled when no APPLY has been written
-since the last ``HRESETn``. ``HRESETn`` alone resets the staging and applied
-enables as it resets the other staging registers and the applied set (see
-`Clocks and resets`_), and the core keeps its active enable until the next
-apply or reload.
+until the reload. Every stage leaves reset on the same edge as the core
+control, so it is out of reset before the reload's copy edge. The channels
+produce no record before the block is ready, long after that edge, so this
+value cannot be seen at the ports. The reload copies the applied set as it
+stands, so a channel that was disabled before a core reset alone is
+disabled again after it.
+
+``HRESETn`` alone resets the staging enable. It resets the applied enable,
+with the rest of the applied set, on every ``HCLK`` edge on which it is low
+and no apply or reload is in flight (see `Clocks and resets`_). An apply or
+reload is in flight from the edge on which its ``req`` rises until the
+``HCLK`` side sees ``ack`` low again (STATUS bit 0 shows it). A SNAPSHOT
+or STAT_k handshake does not protect the applied set. If ``HRESETn`` ends
+while an apply or reload is in flight, the applied enable keeps the value of
+that apply, and a later reload copies it again. In every case the core keeps
+its active enable until the next apply or reload.
+
+After ``HRESETn`` alone, ENABLE can therefore read 0xFF while channels are
+still disabled, and no register shows the applied or active enable.
+Software that needs a known enable writes ENABLE and then APPLY. Every
+channel is enabled after a reload only when no APPLY has been written since
+an ``HRESETn`` that met no apply or reload in flight.
+
+``HRESETn`` does not reset ``req`` or the handshake command, so after
+power-up or a scan shift an apply can seem to be in flight until the core
+reset has lowered ``req`` and ``ack``. The applied enable takes its reset
+value on the edges of ``HRESETn`` after that, which the power-up rule of
+`Clocks and resets`_ allows for. Both resets must therefore be asserted
+together by that rule after a scan shift too.
 
 **Register access.** ENABLE is a staging register at 0x010. Bits 7:0 are
 read and written, and bits 31:8 read zero and ignore writes. A read returns
@@ -667,7 +712,10 @@ the staging value, not the applied or active enable. Like the other staging
 registers, ENABLE takes one wait state on a read, has its writes held while
 a handshake is in progress, and is read and written as usual during a core
 reset, where an APPLY loads the applied enable for the reload. SNAPSHOT
-writes and STAT_k reads leave the enable alone.
+writes and STAT_k reads leave the enable alone. ``HSIZE`` and
+``HADDR[1:0]`` are ignored, as for every register, so a write of any size to
+0x010 to 0x013 loads bits 7:0 from ``HWDATA[7:0]`` and a read there returns
+ENABLE. Software writes ENABLE as a whole word.
 
 Test ports
 ----------

@@ -474,19 +474,27 @@ channel, its views, the floorplan and the clock tree stay as they are. We
 add 24 flops and their logic to the top's netlist, place them in free sites
 and route them into the routed database.
 
-On ``HCLK``, ENABLE is an 8-bit staging register behind its own clock gate,
-which opens on a write to 0x010 or on ``HRESETn``. Its write and read
-decode the registered data-phase address, as the other registers do. The
-eight applied enables have one more clock gate, which takes the same enable
-as the applied set's gates, so they are loaded and reset with the rest of
-the applied set. They cross into ``core_clk`` as held data under the same
-943 ps limit, and the sign-off crossing entry for the applied set must
-cover them. A read of 0x010 adds one AND-OR term to each of bits 7:0 of the
-read data.
+On ``HCLK``, ENABLE is an 8-bit staging register (``u_ahb_regs.enable_staging``)
+behind its own clock gate, which opens on a write to byte address 0x010
+(word 0x004) or on ``HRESETn``. Its write and read decode the registered
+data-phase address, as the other registers do. The eight applied enables
+(``u_ahb_regs.enable_applied``) have one more clock gate, which takes the
+applied set's gate enable (the existing net ``applied_enable``), so they are
+loaded and reset with the rest of the applied set. The new registers are
+named ``enable_*`` so that they cannot be mistaken for that net. They cross
+into ``core_clk`` as held data under the same 943 ps limit, and the ECO's
+sign-off configuration gives them a crossing entry of their own
+(``u_ahb_regs.enable_applied*``), since the applied set's entry names
+``applied_value`` only. A read of 0x010 adds one AND-OR term to each of
+bits 7:0 of the read data. The ID changes from 0x5A48_0804 to 0x5A48_0814,
+which adds a term for the ID word to bit 4 of the read data.
 
-On ``core_clk``, each collector stage gets an active enable flop, set by the
-stage's own reset copy and loaded from its applied bit while ``rate_load``
-is high, which is the edge on which the rate copies load. An AND of
+On ``core_clk``, each collector stage gets an active enable flop
+(``u_collector.gen_stage[c].enable_active``), set by the stage's own reset
+copy and loaded from its applied bit while ``rate_load`` is high, which is
+the edge on which the rate copies load. The stage reset copies and
+``logic_rst_n``, which holds ``rate_load`` low, are registered on the same
+edge, so every stage is out of reset before the reload's copy edge. An AND of
 ``rec_valid[c]`` with that flop replaces ``rec_valid[c]`` in the stage's
 collision term, its valid input and its data select. The collision flag
 keeps ``rec_valid[c]`` as its clear, because a disabled record must still
@@ -526,8 +534,12 @@ existing gates, but the ECO does not resynthesize.
    * - Read term
      - North band
      - 0
-     - 9
-     - One AND-OR for each of bits 7:0 and one select
+     - 10
+     - One AND-OR for each of bits 7:0 on the data input of ``HRDATA``, one
+       select of the read state and word 0x004, and an AND3 of the read
+       state, the synthesized decode of address bits 11:3 and address bit 2
+       low, which selects the ID word for bit 4. Bit 4's AND-OR becomes an
+       AO211 for it
    * - Active enable
      - East column
      - 8 (``core_clk``)
@@ -550,8 +562,18 @@ existing gates, but the ECO does not resynthesize.
    * - Total
      -
      - 24
-     - 101
-     - 125 cells
+     - 102
+     - 126 cells
+
+A synthesis of the patched RTL with Yosys, the top without its channels,
+has 24 more flops and 2 more clock gates than the released RTL, as counted
+above. Its logic does not check the gate count, because resynthesis remaps
+the whole top. The generic gate count fell by 17, and an ASAP7 mapping grew
+by 132 cells while its AND2 and AND3 counts moved by hundreds. The new logic
+alone, mapped with the nets that it taps as inputs, comes to 69 gates. That
+is the 64 above, with five inverters for the polarities of the address,
+read state, reset and commit nets that the netlist already has, and an OR2
+in place of the AO211. We keep the count of 64.
 
 The ECO's targets follow from the estimate. The repeaters are the uncertain
 part, because their number depends on the routes the ECO finds.
@@ -563,30 +585,36 @@ part, because their number depends on the routes the ECO finds.
      - Goal
      - Derivation
    * - ``cells_added``
-     - 125
-     - 24 flops, 63 gates, 2 clock gates and 36 repeaters, as above
+     - 126
+     - 24 flops, 64 gates, 2 clock gates and 36 repeaters, as above
    * - ``cells_removed``
      - 0
-     - Every existing gate keeps its function. The take gate is inserted in
+     - No existing cell is removed or changed. The take gate is inserted in
        front of existing pins, and the decode and read terms sit beside the
-       existing logic.
+       existing logic. The ID constant is folded into the read logic of its
+       set bits, so its new bit 4 replaces no tie cell. The synthesized top
+       has one tie cell, which drives ``scan_out[9:8]``.
    * - ``cells_moved``
      - 0
      - Free sites beside every new cell. Moving an existing cell would
        disturb the routed clock tree and its balance, which run 25 closed.
    * - ``nets_rerouted``
-     - 84
+     - 85
      - Existing nets whose pins change: ``rec_valid[c]`` (8), the stage
        reset copies (8), the ``core_clk`` leaf nets at the stages (8),
        ``rate_load`` (1), the ``HCLK`` leaf net of the two new gates and the
        applied set's gate enable (2), the inverted ``HRESETn``,
-       ``write_commit`` and ``data_block`` (3), ``HWDATA[7:0]`` (8), the
-       address bits into the decode (10), the data inputs of
-       ``HRDATA[7:0]`` (8), the scan hops of chains 8 and 9 that the new
-       flops split (24) and the ``scan_en`` leaf nets of the new flops and
-       gates (4)
+       ``write_commit`` and the read state (3), ``HWDATA[7:0]`` (8), the
+       address bits into the decode (10), the decode of address bits 11:3
+       for the ID (1), the data inputs of ``HRDATA[7:0]`` (8), the scan hops
+       of chains 8 and 9 that the new flops split (24) and the ``scan_en``
+       leaf nets of the new flops and gates (4)
 
-The new flops join the top's own chains, so only chains 8 and 9 grow. The
+The new flops are plain flops with synchronous resets, like the rest of
+the top, and become ``SDFH`` flops in the scan swap. Both new clock gates
+take ``scan_en`` on their test enable, as every other gate does, so the
+flops behind them shift. They join the top's own chains, so only chains 8
+and 9 grow. The
 longest chain is still chain 7 with 4,128 flops, so the shift time of a
 load does not change.
 

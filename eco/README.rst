@@ -20,22 +20,26 @@ and scan chains are derived in the plan ("Zander-HIST plan", section
      - The enable in the reference model with its self-test cases, the
        ENABLE word at the end of each case's settings file, and the
        ``enable`` case
+   * - ``rtl.patch``
+     - ``rtl/hist_ahb_regs.v``, ``rtl/hist_collector.v``,
+       ``rtl/zander_hist.v``
+     - ENABLE with its staging and applied registers, the new ID, the active
+       enable and take gate of each collector stage, and their connections
 
-The RTL and testbench patches will be added here later.
+The testbench patch will be added here later.
 
 Every patch names its files from the repository root and applies with
-``patch -p1`` to a copy of the released files under ``build/``. The make rules that make the copy and
-apply the patches are still to be written. Until then the model patch is
-applied and checked by hand from the repository root. Because ``build`` is a
-link, ``patch`` is given the copy with ``-d`` rather than run inside it with
-a relative path back to the patch:
-
-.. code-block:: sh
-
-   rm -rf build/eco && mkdir -p build/eco
-   cp -r model build/eco/
-   patch -p1 -d build/eco < eco/model.patch
-   python3 build/eco/model/hist_model.py --selftest
+``patch -p1`` to a copy of the released files under ``build/``.
+``make eco-copy`` (``mk/eco.mk``) copies the released sources to
+``build/eco``, applies ``model.patch``, ``rtl.patch`` and ``tb.patch`` when
+it is present, and fails if any hunk needs fuzz or does not apply. It then
+runs the model's self-test, writes the cases into ``build/eco/tests/cases``
+and writes ``build/eco/designs/zander_hist-eco1.json``, the design file of
+the ECO's sign-off configuration, whose RTL, bench and model are those of
+the copy. The copy is made again whenever the hash of the sources or the
+patches changes. Because ``build`` is a link, ``patch`` is given the copy
+with ``-d`` rather than run inside it with a relative path back to the
+patch.
 
 With the patch, ``gen_cases.py`` ends every settings file with the ENABLE
 word, 00ff for all the existing cases. Regenerated, their settings files
