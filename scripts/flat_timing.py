@@ -235,17 +235,20 @@ def main():
                         continue
                     pairs = [(view_slacks[copy], flat_slacks[copy]) for copy in flat_slacks]
                     timed = [(view, flat) for view, flat in pairs if view is not None and flat is not None]
+                    notes = [] if binding else ["not binding"]
                     if len(timed) != len(pairs):
-                        untimed = "untimed in %d views and %d flat copies" % (
+                        untimed = "%d views and %d flat copies without a register path" % (
                             sum(view is None for view, _ in pairs), sum(flat is None for _, flat in pairs))
-                        lines.append("  %-6s %-6s %-15s %s" % (corner, kind, group, untimed))
-                        if binding and any((view is None) != (flat is None) for view, flat in pairs):
-                            failures.append("pin group %s at %s %s %s" % (group, corner, kind, untimed))
+                        notes.append(untimed)
+                        if any((view is None) != (flat is None) for view, flat in pairs):
+                            failures.append("pin group %s at %s %s: %s" % (group, corner, kind, untimed))
+                    if not timed:
+                        lines.append("  %-6s %-6s %-15s %s" % (corner, kind, group, "; ".join(notes)))
                         continue
                     differences = [view - flat for view, flat in timed]
                     lines.append("  %-6s %-6s %-15s %8.1f %8.1f %7.1f to %6.1f%s" % (
                         corner, kind, group, min(flat for _, flat in timed), min(view for view, _ in timed),
-                        min(differences), max(differences), "" if binding else "  (not binding)"))
+                        min(differences), max(differences), "  (%s)" % "; ".join(notes) if notes else ""))
                     if binding and max(differences) > 0.05:
                         failures.append("channel views optimistic by %.1f ps on %s at %s %s"
                                         % (max(differences), group, corner, kind))

@@ -237,7 +237,26 @@ foreach {group count options} $groups {
 }
 
 # Channel pin groups, copy by copy
-# Setup and hold both, since each corner's view serves both checks at the top.
+# Setup and hold both, since each corner's view serves both checks at the top. Only paths
+# between registers count: the port budgets count from the register clock pin nearest the mean
+# arrival, and the mean takes in the channels' registers in the flat run and not in the views
+# run (run 26: 10.9 ps apart on channel 0's scan inputs from the scan_in ports).
+set group_starts [all_registers -clock_pins]
+set group_ends [all_registers -data_pins]
+if {$model eq "views"} {
+  foreach inst $channels {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[string match */core_clk [get_full_name $pin]]} {
+        lappend group_starts $pin
+      } else {
+        lappend group_ends $pin
+      }
+    }
+  }
+}
 set pin_groups {
   ingress {ts_*} settings {rate_*} reset {rst_n} statistics_in {stat_snap stat_sel*}
   scan_in {scan_en scan_in*} statistics_out {stat_data*} records {rec_*} ready {ready}
@@ -256,9 +275,14 @@ foreach inst $channels {
       fail "no pins $patterns on $copy"
     }
     set input [expr {[get_property [lindex $pins 0] direction] eq "input"}]
-    set through [expr {$input && $model eq "views" ? "-to" : "-through"}]
+    if {$input} {
+      set through [expr {$model eq "views" ? "-to" : "-through"}]
+      set options [list -from $group_starts $through $pins]
+    } else {
+      set options [list -through $pins -to $group_ends]
+    }
     foreach group_check {max min} {
-      set path_ends [find_timing_paths -path_delay $group_check $through $pins -group_path_count 1 \
+      set path_ends [find_timing_paths -path_delay $group_check {*}$options -group_path_count 1 \
         -endpoint_path_count 1 -sort_by_slack]
       if {[llength $path_ends]} {
         set slack [format %.1f [sta::time_sta_ui [[lindex $path_ends 0] slack]]]

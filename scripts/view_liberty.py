@@ -65,8 +65,8 @@ def main():
     parser.add_argument("--grade", required=True, help="the grade constraints, for the cell derates")
     parser.add_argument("--side", required=True, choices=("late", "early"),
                         help="which arrival the clock-to-output arcs hold once the top derates them")
-    parser.add_argument("--guard", type=float, default=1.0,
-                        help="ps added on the pessimistic side of every rewritten arc, for table interpolation")
+    parser.add_argument("--guard", type=float, default=3.0,
+                        help="ps added on the pessimistic side of every rewritten arc")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
