@@ -120,5 +120,6 @@ signoff:
 -include mk/checks.mk
 -include mk/channel_backend.mk
 -include mk/analysis.mk
+-include mk/scan_enable.mk
 -include mk/views.mk
 -include mk/eco.mk

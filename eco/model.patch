@@ -1,3 +1,172 @@
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -11,7 +11,7 @@
+ import random
+ import sys
+ 
+-from hist_model import (BINS, CHANNELS, LAST_SHOT, Beat, Engine, Settings,
++from hist_model import (BINS, CHANNELS, LAST_SHOT, MIN_DWELL, Beat, Engine, Settings,
+                         dither_mask, lfsr_next, rate_offset)
+ 
+ HYPOTHESES = 4
+@@ -75,17 +75,31 @@
+     return [(base + h * (310 + rng.randrange(60)) + channel * 7) & 0xFFFF for h in range(HYPOTHESES)]
+ 
+ 
+-def write_case(folder, name, settings, lanes):
++def enable_word(settings):
++    return sum(settings[channel].enabled << channel for channel in range(CHANNELS))
++
++
++def write_case(folder, name, settings, lanes, applies=()):
++    """applies: (cycle, ENABLE) of APPLY writes that change ENABLE alone, taken before the beats of that cycle."""
+     beats = sorted((cycle, lane.channel, beat) for lane in lanes for cycle, beat in lane.beats.items())
+-    result = Engine(HYPOTHESES).run(beats, settings)
++    changes = [(cycle, channel, Settings(list(settings[channel].rates), settings[channel].seed,
++                                         settings[channel].dither, bool(enable >> channel & 1)))
++               for cycle, enable in applies for channel in range(CHANNELS)]
++    result = Engine(HYPOTHESES).run(beats, settings, changes)
+     prefix = os.path.join(folder, name)
+ 
+     with open(prefix + ".set.hex", "w") as handle:
+-        handle.write(GENERATOR + ": H, then per channel RATE_0..RATE_H-1, SEED, DITHER\n")
++        handle.write(GENERATOR + ": H, then per channel RATE_0..RATE_H-1, SEED, DITHER, then ENABLE"
++                     " and the ENABLE-only applies (count, then cycle and ENABLE of each)\n")
+         handle.write("%x\n" % HYPOTHESES)
+         for channel in range(CHANNELS):
+             values = list(settings[channel].rates) + [settings[channel].seed, settings[channel].dither]
+             handle.write(" ".join("%04x" % value for value in values) + "\n")
++        handle.write("%04x\n" % enable_word(settings))
++        if applies:
++            handle.write("%04x\n" % len(applies))
++            for cycle, enable in applies:
++                handle.write("%04x %04x\n" % (cycle, enable))
+ 
+     with open(prefix + ".stim.hex", "w") as handle:
+         handle.write(GENERATOR + ": count, then cycle[39:20] channel[19:16] lane word[15:0]\n")
+@@ -104,8 +118,8 @@
+         for values in result.counters:
+             handle.write(" ".join("%08x" % value for value in values) + "\n")
+ 
+-    print("%-12s %5d beats %3d records %2d dropped, last beat %d" % (name, len(beats), len(result.records),
+-                                                                    len(result.dropped), beats[-1][0]))
++    print("%-12s %5d beats %3d records %2d dropped %2d disabled, last beat %d" % (
++        name, len(beats), len(result.records), len(result.dropped), len(result.disabled), beats[-1][0]))
+     return result
+ 
+ 
+@@ -479,6 +493,92 @@
+     return settings, lanes
+ 
+ 
++def case_enable(rng):
++    # Channels 1, 4 and 6 are disabled. Their records leave the output slots to the others and
++    # neither collide nor count as collisions, while enabled channels collide as before.
++    settings = make_settings(rng, dither=1)
++    for channel in (1, 4, 6):
++        settings[channel].enabled = False
++    lanes = [Lane(channel, settings[channel], rng) for channel in range(CHANNELS)]
++
++    # All eight meet on one output cycle at 400 - c, then pairs with equal n + c
++    ends = {}
++    for channel in range(CHANNELS):
++        ends[channel] = [0, 200, 400 - channel, 600, 800, 1000, 1200, 1400]
++    ends[7][3] = 594                            # takes disabled channel 1's slot: 594 + 153 = 600 + 147
++    ends[5][4] = 799                            # takes disabled channel 4's slot: 799 + 151 = 800 + 150
++    ends[5][5] = 997                            # meets channel 2, both enabled: 997 + 151 = 1000 + 148
++    ends[4][6] = 1199                           # disabled, would lose to channel 3: 1199 + 150 = 1200 + 149
++    ends[6][6] = 1195                           # disabled, meets disabled channel 1: 1195 + 152 = 1200 + 147
++    for lane in lanes:
++        times = ends[lane.channel]
++        for index, cycle in enumerate(times):
++            lane.dwell(cycle)
++            if index + 1 < len(times):
++                target = (index + lane.channel) % HYPOTHESES
++                fill_dwell(lane, cycle, times[index + 1] - cycle, target, 100 + 60 * lane.channel)
++    return settings, lanes
++
++
++def sparse_dwell(lane, start, length, target, position):
++    """Shots every 16 beats, and a peak with some noise in the first 200 beats only."""
++    for beat in range(1, length):
++        cycle = start + beat
++        if beat % 16 == 0:
++            lane.shot(cycle)
++        if beat < 200 and beat % 4 == 0:
++            lane.hit_bin(cycle, target, position + beat % 3)
++        elif beat < 200 and beat % 13 == 0:
++            lane.noise(cycle)
++
++
++def case_enable_edge(rng):
++    # Four ENABLE-only applies, each with records at the collector stages on its copy edge E
++    # and on E + 1. The bench launches every APPLY so that its copy lands on the planned edge.
++    # It can only repeat a launch at the same phase of the two clocks, so the applies are
++    # 2500 core cycles apart (1.06 GHz against 400 MHz).
++    settings = make_settings(rng, dither=1)
++    for channel in (0, 1, 2):
++        settings[channel].enabled = False
++    applies = [(1200, 0xD7), (3700, 0xC7), (6200, 0x00), (8700, 0xFF)]
++    copies = [cycle + 1 for cycle, _ in applies]
++
++    # Dwell ends before each copy edge, by channel. A record of a dwell end at n is sampled at
++    # its own stage on n + 144 and passes stage j on n + 144 + c - j.
++    planned = {channel: [] for channel in range(CHANNELS)}
++
++    def at(copy, *pairs):
++        for channel, before in pairs:
++            planned[channel].append(copy - before)
++
++    # 3 taken on E and 6 dropped behind it, 5 dropped on E + 1 and 7 passing it, 2 dropped on
++    # E and 4 passing it, 0 taken on E + 1, and a dwell start on E - 1 on the new rates
++    at(copies[0], (3, 144), (6, 147), (5, 143), (7, 145), (2, 144), (4, 146), (0, 143), (1, 1))
++
++    # 4 taken on E, then dropped at stage 1 on E + 3, and a dwell start on E - 2 on the old rates
++    at(copies[1], (4, 144), (1, 141), (0, 2))
++
++    # Every channel off: 7 and 0 taken on E, 6 and 1 dropped on E + 1
++    at(copies[2], (7, 144), (0, 144), (6, 143), (1, 143))
++
++    # Every channel on: 0 and 3 dropped on E, 1, 2 and 4 taken on E + 1, 4 with its collision
++    # flag cleared by the records it dropped while off
++    at(copies[3], (0, 144), (3, 144), (1, 143), (2, 143), (4, 143))
++
++    # The other dwell ends lie on one grid for all channels, at least 160 cycles from any planned one
++    everything = [cycle for times in planned.values() for cycle in times]
++    grid = [cycle for cycle in range(0, 9500, 230) if all(abs(cycle - other) >= MIN_DWELL for other in everything)]
++    lanes = [Lane(channel, settings[channel], rng) for channel in range(CHANNELS)]
++    for lane in lanes:
++        times = sorted(grid + planned[lane.channel])
++        for index, cycle in enumerate(times):
++            lane.dwell(cycle)
++            if index + 1 < len(times):
++                target = (index + lane.channel) % HYPOTHESES
++                sparse_dwell(lane, cycle, times[index + 1] - cycle, target, 100 + 60 * lane.channel)
++    return settings, lanes, applies
++
++
+ CASES = {
+     "forwarding": case_forwarding,
+     "dwell_edge": case_dwell_edge,
+@@ -487,6 +587,8 @@
+     "seq_orphan": case_seq_orphan,
+     "collision": case_collision,
+     "window_search": case_window_search,
++    "enable": case_enable,
++    "enable_edge": case_enable_edge,
+ }
+ 
+ 
+@@ -497,8 +599,7 @@
+     arguments = parser.parse_args()
+     for name in arguments.names or CASES:
+         rng = random.Random(name)
+-        settings, lanes = CASES[name](rng)
+-        write_case(arguments.out, name, settings, lanes)
++        write_case(arguments.out, name, *CASES[name](rng))
+     return 0
+ 
+ 
 --- a/model/hist_model.py
 +++ b/model/hist_model.py
 @@ -4,7 +4,8 @@
@@ -151,7 +320,7 @@
  
  
  # Case files
-@@ -325,18 +370,22 @@
+@@ -325,18 +370,32 @@
  def read_case(prefix):
      setting_words = read_hex(prefix + ".set.hex")
      hypotheses = setting_words[0]
@@ -164,9 +333,20 @@
 -        settings[channel] = Settings(rates, setting_words[base + hypotheses], setting_words[base + hypotheses + 1])
 +        settings[channel] = Settings(rates, setting_words[base + hypotheses], setting_words[base + hypotheses + 1],
 +                                     bool(enable >> channel & 1))
++
++    # ENABLE-only applies: count, then cycle and ENABLE of each
++    changes = []
++    applies = setting_words[enable_index + 1:]
++    for index in range(applies[0] if applies else 0):
++        cycle, word = applies[1 + 2 * index:3 + 2 * index]
++        for channel in range(CHANNELS):
++            held = settings[channel]
++            changes.append((cycle, channel, Settings(list(held.rates), held.seed, held.dither, bool(word >> channel & 1))))
++
      entries = read_hex(prefix + ".stim.hex")
      beats = [(entry >> 20, entry >> 16 & 0xF, Beat.from_word(entry & 0xFFFF)) for entry in entries[1:1 + entries[0]]]
-     return hypotheses, settings, beats
+-    return hypotheses, settings, beats
++    return hypotheses, settings, beats, changes
  
  
  def self_test():
@@ -176,7 +356,7 @@
      lanes = {
          (5, 2): Beat(valid=True, data=100),
          (10, 2): Beat(valid=True, data=100, shot=True, seq=0, dwell=True),
-@@ -380,6 +429,46 @@
+@@ -380,6 +439,46 @@
      if result.counters[4][COLLISIONS] != 1 or result.counters[3][RECORDS] != 1 or result.counters[4][RECORDS] != 2:
          failures.append("collision counters %s %s" % (result.counters[3], result.counters[4]))
  
@@ -223,7 +403,7 @@
      # A core reset kills the record in flight, the reload and a later apply set rates_changed
      beats = [
          (0, 1, Beat(valid=True, data=10, shot=True, seq=0, dwell=True)),
-@@ -401,6 +490,22 @@
+@@ -401,6 +500,22 @@
      if result.counters[1][:5] != [3, 0, 0, 0, 3] or result.counters[1][UPDATES] != 3:
          failures.append("reset counters %s" % result.counters[1])
  
@@ -246,7 +426,15 @@
      for failure in failures:
          print("SELFTEST FAIL " + failure)
      print("SELFTEST " + ("FAIL" if failures else "PASS"))
-@@ -422,6 +527,8 @@
+@@ -416,12 +531,14 @@
+         return self_test()
+     if not arguments.case:
+         parser.error("give a case prefix or --selftest")
+-    hypotheses, settings, beats = read_case(arguments.case)
+-    result = Engine(hypotheses).run(beats, settings)
++    hypotheses, settings, beats, changes = read_case(arguments.case)
++    result = Engine(hypotheses).run(beats, settings, changes)
+     for record in result.records:
          print("record %7d %016x" % (record.due, record.word()))
      for record in result.dropped:
          print("dropped %6d %016x" % (record.due, record.word()))
@@ -255,72 +443,3 @@
      for channel, values in enumerate(result.counters):
          print("counters %d %s" % (channel, " ".join("%d" % value for value in values)))
      return 0
---- a/model/gen_cases.py
-+++ b/model/gen_cases.py
-@@ -81,11 +81,12 @@
-     prefix = os.path.join(folder, name)
- 
-     with open(prefix + ".set.hex", "w") as handle:
--        handle.write(GENERATOR + ": H, then per channel RATE_0..RATE_H-1, SEED, DITHER\n")
-+        handle.write(GENERATOR + ": H, then per channel RATE_0..RATE_H-1, SEED, DITHER, then ENABLE\n")
-         handle.write("%x\n" % HYPOTHESES)
-         for channel in range(CHANNELS):
-             values = list(settings[channel].rates) + [settings[channel].seed, settings[channel].dither]
-             handle.write(" ".join("%04x" % value for value in values) + "\n")
-+        handle.write("%04x\n" % sum(settings[channel].enabled << channel for channel in range(CHANNELS)))
- 
-     with open(prefix + ".stim.hex", "w") as handle:
-         handle.write(GENERATOR + ": count, then cycle[39:20] channel[19:16] lane word[15:0]\n")
-@@ -104,8 +105,8 @@
-         for values in result.counters:
-             handle.write(" ".join("%08x" % value for value in values) + "\n")
- 
--    print("%-12s %5d beats %3d records %2d dropped, last beat %d" % (name, len(beats), len(result.records),
--                                                                    len(result.dropped), beats[-1][0]))
-+    print("%-12s %5d beats %3d records %2d dropped %2d disabled, last beat %d" % (
-+        name, len(beats), len(result.records), len(result.dropped), len(result.disabled), beats[-1][0]))
-     return result
- 
- 
-@@ -479,6 +480,33 @@
-     return settings, lanes
- 
- 
-+def case_enable(rng):
-+    # Channels 1, 4 and 6 are disabled. Their records leave the output slots to the others and
-+    # neither collide nor count as collisions, while enabled channels collide as before.
-+    settings = make_settings(rng, dither=1)
-+    for channel in (1, 4, 6):
-+        settings[channel].enabled = False
-+    lanes = [Lane(channel, settings[channel], rng) for channel in range(CHANNELS)]
-+
-+    # All eight meet on one output cycle at 400 - c, then pairs with equal n + c
-+    ends = {}
-+    for channel in range(CHANNELS):
-+        ends[channel] = [0, 200, 400 - channel, 600, 800, 1000, 1200, 1400]
-+    ends[7][3] = 594                            # takes disabled channel 1's slot: 594 + 153 = 600 + 147
-+    ends[5][4] = 799                            # takes disabled channel 4's slot: 799 + 151 = 800 + 150
-+    ends[5][5] = 997                            # meets channel 2, both enabled: 997 + 151 = 1000 + 148
-+    ends[4][6] = 1199                           # disabled, would lose to channel 3: 1199 + 150 = 1200 + 149
-+    ends[6][6] = 1195                           # disabled, meets disabled channel 1: 1195 + 152 = 1200 + 147
-+    for lane in lanes:
-+        times = ends[lane.channel]
-+        for index, cycle in enumerate(times):
-+            lane.dwell(cycle)
-+            if index + 1 < len(times):
-+                target = (index + lane.channel) % HYPOTHESES
-+                fill_dwell(lane, cycle, times[index + 1] - cycle, target, 100 + 60 * lane.channel)
-+    return settings, lanes
-+
-+
- CASES = {
-     "forwarding": case_forwarding,
-     "dwell_edge": case_dwell_edge,
-@@ -487,6 +515,7 @@
-     "seq_orphan": case_seq_orphan,
-     "collision": case_collision,
-     "window_search": case_window_search,
-+    "enable": case_enable,
- }
- 
- 
