@@ -550,6 +550,39 @@ Findings
      - Closed (run 25: the stage routed the nine nets again with no
        marker left, and the top's sign-off ``routing`` check passed, 6 of
        6; run 24: 9 spacings).
+   * - S21
+     - Found by flat timing of a clean build of release 1.1: the channel's
+       views were optimistic against flat timing of the same paths, at SS
+       setup by 44.7 ps into a channel (``u_core_ctrl.stat_sel[0]`` to
+       channel 7's ``u_select.stat_data[29]``) and 8.3 ps out of one, and
+       at FF hold by 9.5 ps into a channel and 4.4 ps out of one.
+     - high
+     - Probe on run 26's routed channel: ``write_timing_model`` sets the
+       constraints' derates aside and takes every port at zero
+       transition, so its setup arcs held no late derate on the data path
+       inside the channel and no early derate on its clock (the setup arcs
+       of ``stat_sel`` went from 154 ps bare to 194 to 203 ps with the
+       grade at SS), and its clock-to-output arcs saw no clock transition.
+       The top sets no check derate, so nothing put the grade back. The
+       views are now rewritten after the writer from port slacks taken
+       bare and with the grade over a grid of clock and data transitions
+       (``flow/common/view_arcs.tcl``, ``scripts/view_liberty.py``): the
+       check arcs become tables over both transitions, and the
+       clock-to-output arcs hold the graded late (SS, TT) or early (FF)
+       arrival divided by the cell derate that the top applies, with a
+       3 ps guard on the pessimistic side. The rewrite stops when the
+       writer's margins and the bare slacks disagree (it did on a margin
+       shifted by 5 ps). Flat timing now compares views and flat on
+       register paths through each pin group of every copy and fails where
+       the views are optimistic at SS setup or FF hold; it failed as it
+       should on the bare views. The routing ECO's hold target at channel
+       pins is back to the top's 5 ps. The die's use of the views is in the
+       integration notes.
+     - flat timing's pin group table at SS and FF
+     - See the run record of release 1.2. Run 26 (guard 1 ps): 44.7 ps
+       became 0.7 to 1.4 ps on ``statistics_in``; every input group stood
+       1.0 to 1.5 ps optimistic at SS setup and records 0.8 ps, so the
+       guard went to 3 ps.
 
 Review of the clock tree
 ------------------------
@@ -665,3 +698,137 @@ covers them:
      - The budget table counts the balance delays in the top's share.
      - clock tree stage report
      - Budget table counts them (run 16's clock tree stage).
+
+Review of the channel enable
+----------------------------
+
+Before the RTL of the channel enable ECO was written, its specification was
+read once more with only the requirements, the enable's sections of the
+interface specification and the plan, and the collector and register file
+in hand, looking for cases that break the change. The answers went into the
+interface specification ("Channel enable", "Apply handshake") and the plan
+("Channel enable ECO") before the RTL patch. The bench runs named below are
+those of the patched bench (``eco/tb.patch``) on the patched RTL, all
+passing in the ECO's sign-off bench (16 of 16, coverage PASS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 30 21 10
+
+   * - Id
+     - Case
+     - What changed
+     - Cover
+     - Status
+   * - E1
+     - The applied enable changes while it is copied, or a second APPLY
+       and an ENABLE write land during the first handshake, so that
+       channels take a torn copy.
+     - The applied enables load with the applied set's own gate enable;
+       new names (``enable_staging``, ``enable_applied``,
+       ``enable_active``) keep them apart from the existing
+       ``applied_enable`` net, with a crossing entry of their own.
+     - bench run ``apply`` (held writes, the second APPLY wins); sign-off
+       ``crossings`` of the ECO'd top
+     - Bench passes; crossings not yet run
+   * - E2
+     - ``HRESETn`` alone in mid-traffic with channel 3 disabled: does
+       channel 3 come back?
+     - Specified: the core keeps its active enable, and ENABLE reads 0xFF
+       while channel 3 stays dropped until the next apply or reload.
+     - bench run ``ahb_reset``
+     - Passes
+   * - E3
+     - ``HRESETn`` released while an apply or a SNAPSHOT handshake is in
+       flight: the documents and the RTL disagreed on what the applied set
+       keeps.
+     - The rule is now stated as the RTL has it: ``HRESETn`` resets the
+       applied set unless an apply or reload is in flight; a SNAPSHOT or
+       STAT handshake does not protect it.
+     - bench run ``ahb_reset`` (three timings)
+     - Passes
+   * - E4
+     - Core reset alone with a channel disabled: a stage reset released
+       after the reload's copy edge, or a record before it, would show the
+       reset value.
+     - Specified: every stage leaves reset with ``logic_rst_n``, before
+       any copy edge, so the reset value is never seen at the ports.
+     - bench run ``core_reset``
+     - Passes; the reset value itself is not observable
+   * - E5
+     - Core reset during an APPLY handshake, and an APPLY during a core
+       reset.
+     - None needed: the core copies on ``rate_load`` alone.
+     - bench run ``core_reset`` (four distances, not a full sweep)
+     - Passes
+   * - E6
+     - Read, write and APPLY in the first ``HCLK`` cycle after
+       ``HRESETn``.
+     - None
+     - bench run ``ahb_reset``; a write held behind a pending reload is
+       not checked
+     - Passes, partly covered
+   * - E7
+     - An APPLY that meets the reload after a core reset: one copy or
+       two?
+     - Specified: one copy if its write completes by the reload's
+       ``req`` edge, else a second copy.
+     - bench run ``core_reset`` (APPLY in each of the first eight
+       cycles); the second copy's bit 0 is not checked
+     - Passes, partly covered
+   * - E8
+     - A copy edge on the edge on which a record enters its stage, with
+       and without an upstream record.
+     - None: the old enable decides, as specified.
+     - bench case ``enable_edge`` (records on E and E+1, both directions)
+     - Passes; a one-edge-late and a one-edge-early copy each fail it
+   * - E9
+     - A disabled lower channel at a slot it would have won.
+     - None
+     - bench cases ``enable``, ``enable_edge``
+     - Passes; the take gate removed at the data select fails them
+   * - E10
+     - A disabled higher channel at a slot it would have lost, and a
+       record already in the chain when its channel is disabled.
+     - None
+     - bench cases ``enable``, ``enable_edge``
+     - Passes
+   * - E11
+     - The collision flag across a disabled record.
+     - None: every record reaching its stage clears the flag.
+     - bench case ``enable_edge``
+     - Passes; a flag cleared only by taken records fails it
+   * - E12
+     - Every channel disabled, RECORDS, and an apply that changes only
+       ENABLE.
+     - Specified: ``res_valid`` can be high until E+9 and is low after.
+     - bench run ``collision`` (``enable_edge``)
+     - Passes
+   * - E13
+     - The ID bit, read-back, bits 31:8, near-miss addresses and byte
+       writes.
+     - The ID's bit 4 term joined the plan's cell count; HSIZE and
+       ``HADDR[1:0]`` are ignored, so 0x010 to 0x013 alias.
+     - bench runs ``apply`` and every run's ID check
+     - Passes
+   * - E14
+     - Flops without reset (``req``, ``command``) leave the applied
+       enables unknown if ``HRESETn`` ends before the core's reset arrives.
+     - Specified: the power-up reset rule holds, also after a scan shift.
+     - four-state reset check on the patched copy (PASS); a shorter
+       ``HRESETn`` is outside the specification and not simulated
+     - Partly covered
+   * - E15
+     - Scan shift through the new flops and gates (chain lengths,
+       inversion, gates' test enable).
+     - Both new clock gates take ``scan_en``; chains 8 and 9 grow by 8
+       and 16.
+     - scan shift check of the ECO'd top
+     - Open: the physical ECO that stitches the flops is not yet built
+   * - E16
+     - No bound on when the copy edge falls.
+     - Specified: the 4th or 5th ``core_clk`` edge after the APPLY's data
+       phase; the 9th to 15th after a core reset for the reload.
+     - bench calibration (eight phases, all gave the 4th edge)
+     - Partly covered: the 5th-edge branch and the reload window were not
+       reached
