@@ -92,3 +92,21 @@ drop-shares-selftest: $(CHANNEL_FINAL_ODB) $(CHANNEL_FINAL_SPEF) $(TOP_FINAL_ODB
 	$(call expect_failure,drop shares with the top's activity on the channel,$(ANALYSIS_SELFTEST)/drop/wrong_activity.log,pins have workload activity,FLOW_HOME=$(FLOW_HOME) $(DROP_SHARES) $(DROP_INPUTS) --channel-activity $(DROP_TOP_ACTIVITY) --top-activity $(DROP_TOP_ACTIVITY) --top-config $(DROP_TOP_CONFIG) --out $(ANALYSIS_SELFTEST)/drop/wrong_activity)
 	$(call expect_failure,drop shares with a lowered channel share,$(ANALYSIS_SELFTEST)/drop/low_limit.log,channel share .* over 0.01%,FLOW_HOME=$(FLOW_HOME) $(DROP_SHARES) $(DROP_INPUTS) $(DROP_ACTIVITY) --top-config $(DROP_TOP_CONFIG) --channel-limit 0.01 --out $(ANALYSIS_SELFTEST)/drop/low_limit)
 	@echo "PASS: the drop check failed on all four broken inputs"
+
+# DRC coverage
+# The sign-off drc check draws a share of the die's windows, and --seed N draws others. Each
+# level's sign-off run and its seed runs under build/drc_seeds/LEVEL_N are read together.
+DRC_COVERAGE := $(PYTHON_EXE) scripts/drc_coverage.py
+DRC_SEED_RUNS = $(sort $(wildcard build/drc_seeds/$(1)_*))
+
+.PHONY: drc-coverage drc-coverage-selftest
+
+drc-coverage:
+	$(DRC_COVERAGE) --odb $(CHANNEL_FINAL_ODB) --runs build/signoff/hist_channel $(call DRC_SEED_RUNS,hist_channel) \
+	  --out $(ANALYSIS)/drc_coverage/hist_channel
+	$(DRC_COVERAGE) --odb $(TOP_FINAL_ODB) --runs build/signoff/zander_hist $(call DRC_SEED_RUNS,zander_hist) \
+	  --out $(ANALYSIS)/drc_coverage/zander_hist
+
+# A run folder without window layouts must stop the count.
+drc-coverage-selftest:
+	$(call expect_failure,drc coverage on a run without windows,$(ANALYSIS_SELFTEST)/drc_coverage.log,no window GDS,$(DRC_COVERAGE) --odb $(CHANNEL_FINAL_ODB) --runs build/signoff/hist_channel/layout --out $(ANALYSIS_SELFTEST)/drc_coverage)
