@@ -583,6 +583,55 @@ Findings
        became 0.7 to 1.4 ps on ``statistics_in``; every input group stood
        1.0 to 1.5 ps optimistic at SS setup and records 0.8 ps, so the
        guard went to 3 ps.
+   * - S22
+     - Found by reading the sign-off ``drc`` reports of release 1.1: the
+       check runs the deck on a draw of the die's 10 um windows that
+       favours windows holding more signal wire, 255 of the top's 1,273
+       and 36 of the channel's 105, so most of the die was never checked.
+     - medium
+     - ``--only drc`` runs with further seeds on the release databases,
+       and ``make drc-coverage`` (``scripts/drc_coverage.py``) counts the
+       union of the drawn area and the share of signal wire that it
+       holds, and sorts the windows never drawn.
+     - channel: sign-off run, release run and seeds 2 to 9; top: see the
+       run record of release 1.2
+     - Channel closed in run 27: every seed passed, and the union holds
+       75.3% of the area and 92.7% of the signal wire; the windows never
+       drawn are 24 over the register files and 2 holding 0.3% of the
+       wire. Top open: no further seed has run, since a top seed takes
+       about 45 minutes at 12 threads.
+   * - S23
+     - Found by the router's own checker on run 24's routing ECO database:
+       58 markers (49 on one signal net, 7 corner spacings and 2
+       end-of-line keep-outs between two signal nets) that neither the
+       routing passes nor the sign-off ``routing`` and ``drc`` checks
+       reported, and that nobody had sorted.
+     - low
+     - ``scripts/router_markers.py`` runs the checker over the whole top,
+       plainly and with the wide wires as rectangles, sorts the markers by
+       type, layer and LEF rule, measures each class's example against the
+       database's shapes and runs the checker again on each marker's own
+       box. It stops on a marker line it cannot read.
+     - router marker sort on the release database
+     - Closed in run 27: 101 markers, all artefacts of the checker's tile
+       edges (none found again on its own box; the one-net classes are one
+       polygon in the database, the two-net ones keep the LEF's spacing).
+       Run 26: 56, the same verdict. No layout change.
+   * - S24
+     - Found by reading the sign-off modes: ``scan_en`` and ``test_mode``
+       are held by case analysis in both, and the flow's constraints drop
+       their setup, so nothing timed the tester's settling before a
+       capture edge.
+     - medium
+     - ``make scan-enable-timing`` (``scripts/scan_enable_timing.tcl``)
+       times both ports flat across both levels at SS, with each clock at
+       100 MHz, to every scan flop's and clock gate's SE pin and every
+       other pin they reach, and fails if one SE pin is unreached; its
+       self-test cuts channel 3 off ``scan_en`` and sees 4,128 SE pins
+       unreached. The settling times are in the integration notes.
+     - scan enable check
+     - Run 27: ``scan_en`` 2,335.8 ps (all 36,473 SE pins reached),
+       ``test_mode`` 679.5 ps (17 reset registers).
 
 Review of the clock tree
 ------------------------

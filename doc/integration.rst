@@ -144,40 +144,40 @@ insertion. The clock driver at the pin must keep the transition within
      - Largest distance of a port register from that mean (ps)
    * - ``core_clk``
      - SS
-     - 501.4
-     - 14.2
+     - 501.7
+     - 14.4
    * - ``core_clk``
      - TT
-     - 395.2
-     - 13.0
+     - 395.4
+     - 13.4
    * - ``core_clk``
      - FF
-     - 332.4
-     - 12.4
+     - 332.6
+     - 12.7
    * - ``HCLK``
      - SS
-     - 202.9
-     - 31.3
+     - 203.3
+     - 31.9
    * - ``HCLK``
      - TT
-     - 149.4
-     - 22.7
+     - 149.7
+     - 23.1
    * - ``HCLK``
      - FF
-     - 119.0
-     - 18.0
+     - 119.3
+     - 18.3
 
-These are the sign-off run's figures for run 25 (release 1.1, ``clocks``
+These are the sign-off run's figures for run 27 (release 1.2, ``clocks``
 check, ``func`` mode; 194 ``core_clk`` and 1,393 ``HCLK`` port registers,
 none over the 47.15 ps and 125 ps that the grade allows). Over every
-register of both levels, flat timing of run 25 gives a ``core_clk``
+register of both levels, flat timing of run 27 gives a ``core_clk``
 latency of 500.7 to 594.2 ps at SS in one analysis (skew 93.5 ps, with
 each late derate applied to the early arrivals too; 436.6 to 594.2 ps
-from the early to the late derate) and 330.1 to 390.2 ps at FF. In run 25
+from the early to the late derate) and 330.2 to 390.2 ps at FF. In run 27
 the channel clock pins take the clock 331.6 to 349.0 ps after
-``core_clk`` and the top's own registers 524.6 to 570.9 ps (top clock
+``core_clk`` and the top's own registers 524.7 to 571.8 ps (top clock
 check, SS); inside a channel the tree takes 199.7 to 257.5 ps more
-(channel clock check, run 22; the channel is unchanged since). The die sees only
+(channel clock check, runs 22 and 27; the channel is unchanged). The die sees only
 the port registers' arrival, which the table gives.
 
 The Liberty views of the block are written with propagated clocks, so
@@ -352,6 +352,39 @@ output, so a chain inverts between ``scan_in`` and ``scan_out`` according to
 the number of flops it passes. In ``func`` both ``scan_en`` and
 ``test_mode`` must be held at 0.
 
+Sign-off holds ``scan_en`` and ``test_mode`` by case analysis in both
+modes, so it times neither as it switches. The project's scan enable check
+(``make scan-enable-timing``) times both flat across the top and the eight
+channel copies at SS, with the grade, from the port to every pin they
+reach, with each clock at 100 MHz. The tester must have each port settled
+at least this long before the capture edge at the clock port, and keep it
+until the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pins reached
+     - Settling before the capture edge
+     - Worst pin
+   * - ``scan_en``
+     - 36,352 scan flop SE pins and 121 clock gate SE pins, every one in
+       the design
+     - 2,335.8 ps
+     - ``u_ahb_regs.HRDATA[23]$_SDFFCE_PP0P_/SE`` on ``HCLK``
+   * - ``test_mode``
+     - the 17 reset registers of ``u_reset_sync``
+     - 679.5 ps
+     - ``u_reset_sync.channel_rst_n[7]$_DFF_P_/D`` on ``core_clk``
+
+The report's line for ``scan_en`` reads "worst: arrival 2444.6 + setup
+50.1 - clock arrival 158.9 = 2335.8 ps", and for ``test_mode`` "worst:
+arrival 1106.1 + setup 21.0 - clock arrival 447.6 = 679.5 ps" (run 27).
+The worst clock gate wants 2,130.8 ps. ``scan_en`` runs through a repeater
+chain of about 55 buffers down the block, which sets most of it. Both fit
+well inside the 10 ns cycle of the ``shift`` mode. No capture at the
+functional clock was timed.
+
 Power
 -----
 
@@ -501,8 +534,9 @@ its SHA-256.
    * - Liberty timing model
      - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - SS, TT, FF
-     - The channel's are read as given by the top's timing. The top's by
-       nothing.
+     - The channel's by the top's timing, which reads them, and by flat
+       timing, which compares them with the channel's netlist and SPEF at
+       every pin group of the eight copies. The top's by nothing.
    * - Netlist with scan
      - ``LEVEL.v``, the flow's final netlist
      - 
@@ -530,9 +564,114 @@ its SHA-256.
 The corners are the kit's SS (0.63 V, 100 C), TT and FF libraries. Each
 Liberty view was written in a session with that corner alone loaded, from
 the level's ``func`` constraints without the driving cell on the clock and
-without case analysis, so the scan arcs are kept. The views hold no
-derates. A die-level timing run applies the grade (``grade.sdc``) on top of
-them, as the block's own runs do.
+without case analysis, so the scan arcs are kept.
+
+OpenROAD's model writer sets the constraints' derates aside and takes every
+port at zero transition, so its channel view lost the grade on the paths
+inside the channel (the setup arcs of ``stat_sel`` were 40 to 49 ps short
+at SS). The channel's views are therefore rewritten after the writer from
+the channel's port slacks with the grade set
+(``flow/common/view_arcs.tcl``, ``scripts/view_liberty.py``):
+
+- Setup and hold arcs are tables over the transition at the clock pin (5,
+  25 and 50 ps) and at the data pin (5, 30 and 80 ps), and hold the
+  grade's derates of the paths inside the channel.
+- Clock-to-output arcs keep the writer's load axis and gain the clock pin's
+  transition. At SS and TT they hold the latest arrival with the grade, at
+  FF the earliest, each divided by the cell derate that the die applies to
+  them (1.10 late, 0.95 early).
+- Every rewritten arc carries 1 ps more on its pessimistic side, for the
+  tables' interpolation.
+
+The die therefore applies the grade to the channel exactly as to any other
+cell, which is what the top's own constraints do: ``grade.sdc`` as it
+stands, whose cell-delay derates act on the channel's clock-to-output arcs,
+and no ``-cell_check`` derate, because the setup and hold arcs already
+hold the grade. A check derate on the channel would count the grade twice,
+and taking the cell-delay derate off the channel would lose it on the
+clock-to-output arcs. Time setup on the SS view and hold on the FF view.
+One table serves both checks of an arc, so the SS view's clock-to-output
+arcs are optimistic for hold at SS and the FF view's for setup at FF, by
+the figures in the table below.
+
+Flat timing of run 27 compares the two on every register path through
+each pin group of the eight channel copies. The table gives, per group,
+the range over the copies of the views' slack less flat timing's (a
+negative figure means the views are pessimistic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin group
+     - Pins
+     - SS setup (ps)
+     - FF hold (ps)
+     - SS hold (ps)
+     - FF setup (ps)
+   * - Ingress
+     - ``ts_*``
+     - -1.0 to -0.9
+     - -3.5 to -3.3
+     - -3.0 to -2.9
+     - -1.7 to -1.5
+   * - Settings
+     - ``rate_*``
+     - -0.8 to -0.6
+     - -3.5 to -3.3
+     - -3.0 to -2.2
+     - -1.7 to -1.4
+   * - Reset
+     - ``rst_n``
+     - -0.8 to -0.5
+     - -3.8 to -3.5
+     - -4.1 to -3.3
+     - -2.0 to -1.5
+   * - Statistics in
+     - ``stat_snap``, ``stat_sel``
+     - -1.2 to -0.5
+     - -3.8 to -3.1
+     - -4.0 to -3.0
+     - -2.1 to -1.9
+   * - Statistics out
+     - ``stat_data``
+     - -3.9 to -3.5
+     - -3.6 to -2.3
+     - +14.4 to +15.9
+     - +9.0 to +9.9
+   * - Records
+     - ``rec_*``
+     - -3.6 to -1.1
+     - -4.7 to -2.0
+     - +14.4 to +17.7
+     - +9.7 to +11.6
+   * - Ready
+     - ``ready``
+     - -4.0 to -3.7
+     - -2.5 to -2.1
+     - +18.0 to +18.2
+     - +10.2 to +10.6
+   * - Scan, copy to copy
+     - ``scan_in``, ``scan_out``
+     - -5.0 to -3.0
+     - -8.3 to -6.7
+     - +10.1 to +13.1
+     - +10.2 to +11.7
+
+Setup binds at SS and hold at FF, and there the views are pessimistic by
+0.5 to 8.3 ps. The two other columns are optimistic on the channel's
+outputs, by the spread between the latest and the earliest arrival that
+one table per arc cannot hold, and have at least 85 ps of slack in flat
+timing. Channel 0's scan inputs and channel 7's scan outputs have no
+register path, since their worst paths start or end at the top's scan
+ports.
+
+The top's own views are written as the writer gives them, without the
+grade. Its check arcs are short by the grade of the paths inside the top
+(the late derate on the data path and the early one on the clock) and its
+clock-to-output arcs are at zero transition on the clock pin. The die
+must allow for that, or treat the top's views as estimates until they get
+the same rewrite (the top's two clocks and its reset constraint need a
+version of the rewrite that has not been written).
 
 We hand over the sign-off's effective SDCs rather than the committed
 constraint files, because the committed files source the sign-off command's
@@ -551,9 +690,10 @@ Some figures in the views are estimates, and the die should treat them so.
 - The kit has one set of extraction rules, so the SS and FF parasitics are
   the same, and the corners differ in their cells only.
 - Power and drop come from one workload of the bench at TT.
-- Nothing judges the channel's Liberty against its layout, and the top is
-  timed with it as given, so paths inside the channel are outside the top's
-  own slack. The project's flat timing covers both levels together.
+- The top is timed with the channel's Liberty views, so paths inside the
+  channel are outside the top's own slack. The project's flat timing covers
+  both levels together and fails where the views are optimistic at SS
+  setup or FF hold on any pin group of any copy.
 
 Open items
 ----------
@@ -564,18 +704,19 @@ Open items
    * - Item
      - State
    * - Top sign-off
-     - None open. Run 25 (release 1.1, commit ``6330fa7``) is SIGNOFF
-       PASS at both levels (top 29 checks passed, channel 28): setup
-       +0.6 ps at SS and hold +4.1 ps at FF in the top's sign-off, +0.6
-       ps and +4.6 ps in flat timing; no pin over 100 ps; no routing
-       marker, no DRC. The top's setup margin is small (``u_core_ctrl``'s
-       statistics select, inside the top).
+     - None open. Run 27 (release 1.2, commit ``108a7fb``) is SIGNOFF
+       PASS at both levels (top 29 checks passed, channel 28), in
+       ``make signoff`` and in each level's ``--release`` run: setup +15.0
+       ps at SS and hold +3.6 ps at FF in the top's sign-off, +15.0 ps and
+       +5.1 ps in flat timing; no pin over 100 ps; no routing marker, no
+       DRC on the windows drawn. The top's DRC has had no further seed.
    * - Top clock check
-     - PASS (run 25): trunk share on M6-M7 90.9%, clock transition 40.6
+     - PASS (run 27): trunk share on M6-M7 91.2%, clock transition 41.9
        ps; the sign-off ``clocks`` check passed at every corner.
    * - Views
-     - ``make views`` on run 25's databases: see doc/release.rst,
-       section Release 1.1. Nothing reads the top's own LEF and Liberty
-       views, and no run judges either Liberty view against its layout.
+     - ``make views`` on run 27's databases: see doc/release.rst, section
+       Release 1.2. The channel's Liberty views are judged against flat
+       timing (table above). The top's own Liberty views are still
+       written without the grade, and nothing reads the top's LEF.
    * - Bump sites
      - Assumed, not yet confirmed by the die's bump map.

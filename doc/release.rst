@@ -20,7 +20,17 @@ From a clean checkout, with ``build`` pointing at an empty folder:
    make signoff
    signoff run signoff/hist_channel.toml --release --out build/release/hist_channel
    signoff run signoff/zander_hist.toml --release --out build/release/zander_hist
+   for seed in 2 3 4 5 6 7 8 9; do
+     signoff run signoff/hist_channel.toml --only drc --seed $seed --out build/drc_seeds/hist_channel_$seed
+     signoff run signoff/zander_hist.toml --only drc --seed $seed --out build/drc_seeds/zander_hist_$seed
+   done
+   make drc-coverage
    make views
+
+The seed runs draw further DRC windows beside the sign-off run's own, and
+can run side by side, each with its own folder. If a seed finds a marker,
+the marker is fixed at its cause and seeds are drawn until two in a row
+find none. ``make drc-coverage`` reports the union of the windows drawn.
 
 ``make signoff`` builds the channel, signs it off, builds the top on the
 channel's views and GDS, signs the top off and runs the project's own
@@ -29,11 +39,80 @@ did. ``make views`` stops when a database is not the one that its sign-off
 run judged, so the views always belong to the runs named in their
 manifest (``build/views/MANIFEST.tsv``).
 
+Release 1.2
+-----------
+
+Release 1.2 is run 27 (``runs/27_release.rst``): a clone of commit
+``108a7fb`` with an empty build folder, built by one ``make signoff``,
+and the current release. **Both levels are signed off.** The documents
+and records were brought up to date with run 27's figures in the commits
+that follow it; the design, constraints and flow are those of
+``108a7fb``. What changed since release 1.1:
+
+- The channel's Liberty views carry the grade. OpenROAD's model writer
+  drops the derates and takes the ports at zero transition, so the views
+  were 44.7 ps optimistic at SS setup into a channel. They are now
+  rewritten from graded port slacks (check arcs as tables over the clock
+  and data transitions, clock-to-output arcs at the graded late or early
+  arrival), and the top was rebuilt on them from synthesis. How the die
+  applies the grade to them is in the integration notes.
+- Flat timing compares views and flat per channel pin group in every copy
+  and fails where the views are optimistic at SS setup or FF hold.
+- The routing ECO's hold target at channel pins is the top's 5 ps again.
+- The channel's DRC ran on eight further seeds; ``make drc-coverage``
+  counts what they drew.
+- The scan enable check times ``scan_en`` and ``test_mode`` for the
+  tester, and ``scripts/router_markers.py`` sorts the router checker's
+  own markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - Result in run 27
+   * - ``hist_channel`` sign-off
+     - SIGNOFF PASS, 28 checks passed (setup +74.5 ps, hold +10.4 ps,
+       35.35 mW; the database is byte for byte that of run 26)
+   * - ``hist_channel`` ``--release``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``zander_hist`` sign-off
+     - SIGNOFF PASS, 29 checks passed (setup +15.0 ps at SS, hold +3.6 ps
+       at FF, 287.34 mW, no routing marker, no DRC on 255 windows)
+   * - ``zander_hist`` ``--release``
+     - SIGNOFF PASS, 29 checks passed (DRC 0 on its 255 windows)
+   * - Flat timing across both levels
+     - PASS at SS and FF: setup +15.0 ps, hold +5.1 ps (into a channel +90.5 and +15.1 ps); ``core_clk`` insertion 594.2 ps, skew 93.5 ps; every channel pin group of every copy pessimistic in the views at SS setup and FF hold
+   * - Top clock check
+     - PASS: trunk share 91.2% on M6-M7, clock transition 41.9 ps
+   * - Drop shares, top floorplan, SLVT shares, scan shift, reset X,
+       four-pocket proof
+     - PASS
+   * - DRC seeds
+     - channel: seeds 2 to 9 PASS, union 75.3% of the area and 92.7% of
+       the signal wire; top: no further seed (open)
+   * - Scan enable check
+     - ``scan_en`` 2,335.8 ps and ``test_mode`` 679.5 ps of settling
+   * - ``make views``
+     - 32 files from run 27's databases (both levels judged SIGNOFF PASS), manifest at commit ``108a7fb``; excerpt in ``runs/27_views_manifest.tsv``
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's DRC ran on the windows of its sign-off and ``--release`` runs
+  only; no further seed ran on the top.
+- The rewritten channel views hold one table for both checks of an arc:
+  the SS view's clock-to-output arcs are optimistic for hold at SS and the
+  FF view's for setup at FF (figures in the integration notes). Neither
+  check binds there.
+- The top's own Liberty views are still written bare, without the grade.
+- ``runs/signoff.csv`` holds run 25's top figures; release 1.2 made no
+  ``--record`` run.
+- The further weaknesses of the README's list stand.
+
 Release 1.1
 -----------
 
-Release 1.1 is run 25 (``runs/25_release.rst``), at commit ``6330fa7``,
-and the current release. **Both levels are signed off.** It was built by
+Release 1.1 is run 25 (``runs/25_release.rst``), at commit ``6330fa7``. **Both levels are signed off.** It was built by
 ``make signoff`` in the clone of runs 22 to 24, whose build folder held
 those runs' stage databases: the content stamps rebuilt the top from its
 spacing ECO stage on (new in ``6330fa7``) and reused every earlier stage

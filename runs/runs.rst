@@ -282,3 +282,29 @@ standard-cell area without taps and fill.
      - 0
      - 0 markers after the spacing ECO; routing check PASS
      - 3,182.8
+   * - 26
+     - ``6f7817b``, then ``793401b``
+     - both levels in a clean clone (empty folder at ``6f7817b``, top
+       rebuilt at ``793401b`` on the views with the grade; no record of
+       its own, figures in run 27's record)
+     - top routed and final; flat timing with 1 ps guard: views 0.8 to
+       1.5 ps optimistic at SS setup (FAIL), sign-off not completed
+     - +13.6
+     - 0
+     - +4.3
+     - 0
+     - 0 markers after detailed route and routing ECO
+     -
+   * - `27 <27_release.rst>`_
+     - ``108a7fb``
+     - both levels into an empty folder, views with the grade and 3 ps
+       guard
+     - sign-off, both levels SIGNOFF PASS (top 29 checks) in ``make
+       signoff`` and ``--release``; flat timing, clock, drop-share, SLVT,
+       floorplan and scan-shift checks PASS; ``make signoff`` exit 0
+     - +15.0
+     - 0
+     - +3.6 (flat +5.1)
+     - 0
+     - 0 markers after the routing ECO; routing check PASS
+     - 3,184.5

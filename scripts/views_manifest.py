@@ -153,7 +153,8 @@ def main():
     for level, run, odb in (("hist_channel", channel, inputs["channel_odb"]),
                             ("zander_hist", top, inputs["top_odb"])):
         views = [("%s/%s.lef" % (level, level), "LEF abstract", "-", "hist_channel.lef")]
-        views += [("%s/%s_%s.lib" % (level, level, corner.lower()), "Liberty timing model, no derates", corner,
+        kind = "Liberty timing model, grade inside" if level == "hist_channel" else "Liberty timing model, no derates"
+        views += [("%s/%s_%s.lib" % (level, level, corner.lower()), kind, corner,
                    "hist_channel_%s.lib" % corner.lower()) for corner in CORNERS]
         for file, kind, corner, name in views:
             if level == "zander_hist":
@@ -165,8 +166,8 @@ def main():
             elif name.endswith(".lef"):
                 checked = "%s in %s (pins against the layout)" % (top.status("macros"), args.signoff_top)
             else:
-                checked = ("the top's timing in %s read this file as given; nothing judges it against the layout"
-                           % args.signoff_top)
+                checked = ("the top's timing in %s read this file as given; make flat-timing compares it with "
+                           "the channel's netlist and SPEF per pin group" % args.signoff_top)
             add(file, level, kind, corner, "flow/common/views.tcl on %s" % odb, run, judged[level], checked)
 
     # Netlists
