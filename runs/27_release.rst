@@ -1,5 +1,5 @@
 Run 27: release 1.2, the channel's views with the grade
-======================================================
+=======================================================
 
 Question
 --------
