@@ -200,19 +200,23 @@ windows each. ``make drc-coverage``:
 The windows never drawn lie over the 64 register files' 16 columns, whose
 insides are black boxes to the deck, and two more with 0.3% of the wire.
 Seeds 8 and 9 found no marker, so the rule of two clean seeds in a row
-holds. The top's further seeds did not run: a top seed reads 255 windows
-and took about 35 minutes at 12 threads in this run's sign-off, and the
-machine was taken by the release runs. The top's coverage is therefore
-that of its sign-off and ``--release`` runs alone, which drew the same
-255 windows:
+holds. On the top, a seed reads 255 windows and takes about 22 minutes of
+the whole machine (35 minutes at 12 threads beside the other runs in the
+sign-off). Its sign-off and ``--release`` runs drew the same 255 windows,
+and only seed 2 ran after them (``--out build/drc_seeds/zander_hist_2``,
+-j 14, PASS; it saw 17 rules that stock blocks break, one more than the
+sign-off run's draw, which the check does not judge):
 
 .. code-block:: text
 
-   union: 23.7% of the die's area (about 301 of its 1273 windows), holding 76.5% of the signal wire
+   build/signoff/zander_hist                         255          23.7%
+   build/release/zander_hist                         255          23.7%
+   build/drc_seeds/zander_hist_2                     255          35.5%
+   union: 35.5% of the die's area (about 452 of its 1273 windows), holding 86.9% of the signal wire
    windows never drawn (less than half of their area in any run):
-     half or more under a block or macro        746 windows,   4.1% of the signal wire
-     no signal wire                             106 windows,   0.0% of the signal wire
-     signal wire                                175 windows,  27.2% of the signal wire
+     half or more under a block or macro        667 windows,   2.5% of the signal wire
+     no signal wire                              98 windows,   0.0% of the signal wire
+     signal wire                                128 windows,  15.4% of the signal wire
 
 (A window counts as never drawn when less than half of it was, with all
 of its wire, so the shares overlap the union's.)
@@ -290,8 +294,8 @@ Its self-test (channel 3's ``scan_en`` tied low) failed as it should with
 What was not done
 -----------------
 
-- No further DRC seed ran on the top (review case S22 stays open for the
-  top); the top's coverage is that of its sign-off and ``--release`` runs.
+- The top had one further DRC seed (seed 2) of the eight asked for; review
+  case S22 stays open for the top.
 - No ``--record`` run: ``runs/signoff.csv`` keeps run 25's top figures.
 - The views' residual against flat timing (about 2 ps before the guard at
   SS setup on the inputs) was not traced to its source; the boundary nets,
