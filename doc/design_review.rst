@@ -598,8 +598,8 @@ Findings
      - Channel closed in run 27: every seed passed, and the union holds
        75.3% of the area and 92.7% of the signal wire; the windows never
        drawn are 24 over the register files and 2 holding 0.3% of the
-       wire. Top open: seed 2 passed (union 86.9% of the signal wire);
-       seven more seeds are owed, at about 22 minutes of the machine
+       wire. Top open: seeds 2 and 3 passed (union 93.9% of the signal wire);
+       six more seeds are owed, at about 22 minutes of the machine
        each.
    * - S23
      - Found by the router's own checker on run 24's routing ECO database:

@@ -709,7 +709,7 @@ Open items
        ``make signoff`` and in each level's ``--release`` run: setup +15.0
        ps at SS and hold +3.6 ps at FF in the top's sign-off, +15.0 ps and
        +5.1 ps in flat timing; no pin over 100 ps; no routing marker, no
-       DRC on the windows drawn. The top's DRC has had one further seed of
+       DRC on the windows drawn. The top's DRC has had two further seeds of
        the eight planned.
    * - Top clock check
      - PASS (run 27): trunk share on M6-M7 91.2%, clock transition 41.9

@@ -89,8 +89,8 @@ that follow it; the design, constraints and flow are those of
      - PASS
    * - DRC seeds
      - channel: seeds 2 to 9 PASS, union 75.3% of the area and 92.7% of
-       the signal wire; top: seed 2 PASS, union 35.5% of the area and
-       86.9% of the signal wire (seven more seeds open)
+       the signal wire; top: seeds 2 and 3 PASS, union 43.5% of the area and
+       93.9% of the signal wire (six more seeds open)
    * - Scan enable check
      - ``scan_en`` 2,335.8 ps and ``test_mode`` 679.5 ps of settling
    * - ``make views``
@@ -100,7 +100,7 @@ Known weaknesses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's DRC ran on the windows of its sign-off and ``--release`` runs
-  and one further seed; seven more seeds are owed.
+  and two further seeds; six more seeds are owed.
 - The rewritten channel views hold one table for both checks of an arc:
   the SS view's clock-to-output arcs are optimistic for hold at SS and the
   FF view's for setup at FF (figures in the integration notes). Neither

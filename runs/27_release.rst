@@ -203,7 +203,7 @@ Seeds 8 and 9 found no marker, so the rule of two clean seeds in a row
 holds. On the top, a seed reads 255 windows and takes about 22 minutes of
 the whole machine (35 minutes at 12 threads beside the other runs in the
 sign-off). Its sign-off and ``--release`` runs drew the same 255 windows,
-and only seed 2 ran after them (``--out build/drc_seeds/zander_hist_2``,
+and seeds 2 and 3 ran after them (seed 3 as seed 2) (``--out build/drc_seeds/zander_hist_2``,
 -j 14, PASS; it saw 17 rules that stock blocks break, one more than the
 sign-off run's draw, which the check does not judge):
 
@@ -212,11 +212,12 @@ sign-off run's draw, which the check does not judge):
    build/signoff/zander_hist                         255          23.7%
    build/release/zander_hist                         255          23.7%
    build/drc_seeds/zander_hist_2                     255          35.5%
-   union: 35.5% of the die's area (about 452 of its 1273 windows), holding 86.9% of the signal wire
+   build/drc_seeds/zander_hist_3                     255          43.5%
+   union: 43.5% of the die's area (about 553 of its 1273 windows), holding 93.9% of the signal wire
    windows never drawn (less than half of their area in any run):
-     half or more under a block or macro        667 windows,   2.5% of the signal wire
-     no signal wire                              98 windows,   0.0% of the signal wire
-     signal wire                                128 windows,  15.4% of the signal wire
+     half or more under a block or macro        617 windows,   1.3% of the signal wire
+     no signal wire                              85 windows,   0.0% of the signal wire
+     signal wire                                 93 windows,   6.8% of the signal wire
 
 (A window counts as never drawn when less than half of it was, with all
 of its wire, so the shares overlap the union's.)
@@ -294,7 +295,7 @@ Its self-test (channel 3's ``scan_en`` tied low) failed as it should with
 What was not done
 -----------------
 
-- The top had one further DRC seed (seed 2) of the eight asked for; review
+- The top had two further DRC seeds (2 and 3) of the eight asked for; review
   case S22 stays open for the top.
 - No ``--record`` run: ``runs/signoff.csv`` keeps run 25's top figures.
 - The views' residual against flat timing (about 2 ps before the guard at
