@@ -69,10 +69,10 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks HCLK] -to [get_clocks core_clk]
 
-# Into HCLK, the bound is one HCLK period. The read data is written at least
-# one core_clk cycle before ack rises, and HRDATA takes it no earlier than
-# two HCLK edges after the first synchroniser stage has caught ack, so it
-# has more than two HCLK periods to settle. The same bound holds for ack and
-# the status levels, which end in synchronisers.
+# Into HCLK, the bound is one HCLK period. The core loads the read data on
+# the same core_clk edge that raises ack, and HRDATA takes it two HCLK edges
+# after the first synchroniser stage has caught ack, so it has about two HCLK
+# periods to settle. The same bound holds for ack and the status levels,
+# which end in synchronisers.
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks HCLK]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks HCLK]

@@ -658,18 +658,24 @@ covers them:
        the grade's late derate to the channel's tree as well: the groups
        would sit early against the channels' real mean.
      - medium
-     - The aim point is 1.10 times the view's midpoint.
+     - The aim point is 1.10 times the view's midpoint. The views are
+       written through a SPEF file, which moved the aim point from 169 to
+       205 ps, and every group is aimed at the latest channel pin (S15).
      - clock tree stage report; flat timing at SS
-     - Applied, but flat timing of run 18 puts the channels' registers 225 ps after their pins, against the aim of 169 ps, so the top's groups sit early and the flat skew is 204.0 ps at SS: open.
+     - Run 27's flat timing at SS: insertion up to 594.2 ps, skew 93.5 ps
+       against 100 ps: closed.
    * - T2
      - The tree stage's insertion figures are estimates on placement
        parasitics without derates, so a budget that closes on them can
        miss in flat timing.
      - medium
-     - The budget keeps 45 ps for routing and extraction, and flat timing
-       at SS with the derates judges the result.
+     - The budget keeps 45 ps for routing and extraction. The clock tree
+       stage balances the channel pins and the groups again on global
+       routes of the clock network alone (S15), and flat timing at SS with
+       the derates judges the result.
      - flat timing at SS of the routed top
-     - Flat timing of run 18 at SS: latency 372.9 to 577.0 ps (met), skew 204.0 ps (missed): open.
+     - Run 27's flat timing at SS: insertion up to 594.2 ps, skew 93.5 ps
+       (met): closed.
    * - T3
      - A guide check at 1.5 times the straight distance passes a detour
        that adds tens of picoseconds on a two-pitch stage, and nothing
@@ -678,8 +684,16 @@ covers them:
      - The tolerance is 1.3 times plus 15 um. After detailed routing the
        clock check's insertion, skew, slew and trunk share and flat timing
        judge the tree; no per-net routed length check runs.
-     - guide check and its self-test; clock check of the routed top
-     - Guide check passed in runs 16 to 18; its self-test failed as expected on run 16's tree routed without the run-time abstract (10 of 22 tree nets detour). Routed clock check of run 18: trunk share 89.1%, skew over the top's own registers 79.4 ps; flat skew 204.0 ps: open.
+       While the tree nets are routed alone, the M6 and M7 straps are kept
+       out 0.3 um further on their own layer, so no tree guide runs along
+       a strap (S18).
+     - guide check and its self-test; clock check of the routed top; flat
+       timing at SS
+     - Guide check passed in runs 16 to 18; its self-test failed as
+       expected on run 16's tree routed without the run-time abstract (10
+       of 22 tree nets detour). Run 27's routed clock check: trunk share
+       91.2%, skew over the top's own ``core_clk`` registers 47.1 ps; flat
+       skew 93.5 ps: closed.
    * - T4
      - Hold of the 128 lane bits from the ingress repeaters into the
        channels was repaired only at the tree stage, on placement
@@ -721,17 +735,22 @@ covers them:
        register beside it, and its far end can pass the 50 ps clock
        transition limit.
      - medium
-     - BUFx12f spur buffers, double spacing on the spur nets.
+     - BUFx12f spur buffers, double spacing on the spur nets. The clock
+       tree stage moves each ``HCLK`` leaf buffer that stands more than
+       5 um from its loads' centre to that centre (S18).
      - clock check of the routed top (clock slew)
-     - Run 18's clock check: 90.0 ps at the snapshot clock gate's input (missed), while the sign-off ``clocks`` check passed: open.
+     - Run 27's clock check: worst clock transition 41.9 ps against 50 ps:
+       closed.
    * - T9
-     - The trunk share counts nets by name, so a trunk net the tree builder
-       renamed would drop out of the count.
+     - A trunk share that counted nets by name would lose a trunk net that
+       the tree builder renamed.
      - low
-     - The tree's own buffers and nets carry the ``core_`` names that the
-       check and the guide check match.
+     - The clock check finds trunk nets by topology, not by name: every
+       net reached from a clock port through buffers and inverters that
+       drives only buffers and inverters.
      - clock check of the routed top (trunk share)
-     - Run 18's clock check counted 251 trunk nets; the share is 89.1% against 90% (missed): open.
+     - Run 27's clock check: trunk share 91.2% on M6-M7 against 90%:
+       closed.
    * - T10
      - The trunk runs on M7 beside long signal wires; coupling can move a
        clock edge, and the tool chain has no crosstalk analysis.

@@ -303,7 +303,11 @@ follows.
        dwell end
 
 After power-up either reset may be used alone. ``core_rst_n`` must then be
-low for at least 8 ``core_clk`` cycles. With ``test_mode`` high,
+low for at least 8 ``core_clk`` cycles. ``HCLK`` may be stopped, except
+through a core reset while a handshake is in progress (STATUS bit 0),
+because the register file ends a handshake only once it has seen the
+core's reset. If ``HCLK`` was stopped during a core reset, the 400 cycles
+to ready count from when it runs again. With ``test_mode`` high,
 ``core_rst_n`` bypasses the synchroniser and reaches the core registers
 directly, which the tester uses in the ``shift`` mode.
 

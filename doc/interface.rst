@@ -22,7 +22,10 @@ Clocks and resets
      - Core clock, 1.06 GHz (period 0.943 ns). Everything on ``ts_*``,
        ``res_*`` and inside the channels runs on it.
    * - ``HCLK``
-     - AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``.
+     - AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``. It may be
+       stopped, except through a core reset while a handshake is in
+       progress (STATUS bit 0), because the ``HCLK`` side ends a handshake
+       only once it has seen the core's reset.
    * - ``core_rst_n``
      - Core reset, active low, asynchronous. It is synchronised inside the
        block by two ``core_clk`` stages. It must be held low for at least
@@ -45,7 +48,8 @@ clears both banks of every hypothesis (128 cycles) and then waits for the
 reload of its settings from the applied set (see `Apply handshake`_). The
 block is *ready* when every channel holds its settings. It is ready at most
 400 ``core_clk`` cycles after ``core_rst_n`` rises, provided ``HCLK`` runs
-and ``HRESETn`` is high. Until it is ready, beats are dropped without being
+and ``HRESETn`` is high. If ``HCLK`` was stopped during a core reset, the
+400 cycles count from when it runs again. Until it is ready, beats are dropped without being
 counted. The first dwell end that arrives once the block is ready starts the
 first dwell. It latches the settings and produces no record. A shot and a hit
 on the same beat as that dwell end belong to the new dwell, exactly as on any
@@ -59,7 +63,8 @@ low and no apply handshake is in flight. A handshake in flight when
 ``HRESETn`` is still low when it ends, the applied set then takes its reset
 values, while the core keeps the applied values until the next apply or
 reload. During reset ``HREADYOUT`` is high and
-``HRESP`` is OKAY.
+``HRESP`` is OKAY. A transfer that ``HRESETn`` cuts off before it completes
+has no effect.
 
 Top ports
 ---------
@@ -331,7 +336,8 @@ from a register.
      - in
      - 1
      - west
-     - Synchronous reset, active low, from the top's reset synchroniser
+     - Synchronous reset, active low, from the top's reset synchroniser.
+       It clears every snapshot register.
    * - ``ts_*``
      - in
      - 16
@@ -341,7 +347,9 @@ from a register.
      - in
      - 16H
      - west
-     - Active ``rate_h`` of hypothesis h in bits 16h+15:16h
+     - Active ``rate_h`` of hypothesis h in bits 16h+15:16h. A dwell-end
+       beat sampled on edge m takes this port, ``rate_seed``,
+       ``rate_dither`` and ``rate_epoch`` on edge m + 1.
    * - ``rate_seed``
      - in
      - 16
@@ -387,12 +395,15 @@ from a register.
      - out
      - 32
      - east
-     - Snapshot register selected by ``stat_sel`` on the previous edge
+     - Snapshot register selected by ``stat_sel`` on the previous edge, as
+       it stood before that edge
    * - ``ready``
      - out
      - 1
      - east
-     - Banks are cleared and settings are held
+     - Banks are cleared and settings are held. Rises on the edge that
+       first samples ``rate_valid`` high with the banks cleared. A dwell end
+       sampled on that edge starts the first dwell.
    * - ``scan_en``
      - in
      - 1
@@ -418,7 +429,11 @@ Counters
 --------
 
 Every counter is 32 bits wide, wraps, and is cleared by the core reset.
-They are read through snapshots (see ``SNAPSHOT``).
+They are read through snapshots (see ``SNAPSHOT``). The core reset also
+clears every snapshot register except COLLISIONS, which keeps its last
+snapshot until the next SNAPSHOT. The last column gives, for a beat sampled
+at the channel's ports on edge m, the first edge on which a sampled
+``stat_snap`` includes that beat's count.
 
 .. list-table::
    :header-rows: 1
@@ -426,29 +441,37 @@ They are read through snapshots (see ``SNAPSHOT``).
    * - Index k
      - Name
      - Counts
+     - In a snapshot from
    * - 0
      - ACCEPTED
      - Accepted hits
+     - m + 3
    * - 1
      - ORPHANS
      - Orphan hits
+     - m + 3
    * - 2
      - SEQ_ERRORS
      - Shots with an unexpected ``ts_seq``, and shots beyond 4095
+     - m + 3
    * - 3
      - OVERRUNS
      - Ignored dwell ends
+     - m + 3
    * - 4
      - RECORDS
      - Records produced by the channel, whether the collector sends them or
-       not
+       not. A record is counted when it leaves the channel.
+     - m + 143
    * - 6
      - COLLISIONS
      - Records of this channel dropped in a collision in the collector (held
        in the top)
+     - Counted in the top
    * - 8 + h
      - UPDATES_h
      - In-range updates of hypothesis h
+     - m + 6
 
 Other indices read zero.
 
@@ -478,7 +501,9 @@ complete with OKAY and no effect.
      - STATUS
      - RO
      - Bit 0 busy (a handshake to the core is in progress), bit 1 core
-       reset (the synchronised core reset is asserted), bit 2 ready
+       reset (the synchronised core reset is asserted), bit 2 ready. The
+       bits are synchronised separately, so ready counts only with bit 1
+       clear.
    * - 0x008
      - APPLY
      - WO
@@ -494,20 +519,20 @@ complete with OKAY and no effect.
      - RW
      - Staging channel enable, bit c for channel c, in bits 7:0 (see
        `Channel enable`_). Release 1.3 on; earlier releases read zero here.
-   * - 0x100 + 0x80c + 4h
+   * - 0x100 + 0x80 x c + 4h
      - RATE_h
      - RW
      - Staging ``rate_h`` of channel c in bits 15:0, for h < H. For
        H <= h < 6 the address reads zero and ignores writes.
-   * - 0x118 + 0x80c
+   * - 0x118 + 0x80 x c
      - SEED
      - RW
      - Staging LFSR seed of channel c in bits 15:0
-   * - 0x11C + 0x80c
+   * - 0x11C + 0x80 x c
      - DITHER
      - RW
      - Staging dither width of channel c in bits 2:0
-   * - 0x140 + 0x80c + 4k
+   * - 0x140 + 0x80 x c + 4k
      - STAT_k
      - RO
      - Snapshot of counter k of channel c (k = 0 to 15)
@@ -517,10 +542,10 @@ has the same reset values. Unused register bits read zero.
 
 **Held transfers.** While a handshake to the core is in progress, every
 write (APPLY and SNAPSHOT included) is held with wait states until it ends.
-Reads of ID, STATUS and staging registers are never held by a handshake.
-Every read takes one wait state, because the read data is registered to
-meet the output budget. A STAT_k read
-starts its own handshake and is held until the value returns.
+Only STAT_k reads are held. Every other read, of APPLY, SNAPSHOT and
+unmapped addresses too, takes exactly one wait state, because the read data
+is registered to meet the output budget. A STAT_k read starts its own
+handshake and is held until the value returns.
 
 **During a core reset** (STATUS bit 1 set, which follows the core's
 stretched internal reset) a handshake in progress is
@@ -552,7 +577,8 @@ both low, or while the synchronised core reset is asserted, or under
 ``HRESETn`` while a SNAPSHOT or STAT_k handshake runs, which never reads it. ``HRESETn`` lowers ``req`` only when the synchronised ``ack`` is
 high or the synchronised core reset is asserted. The ``HCLK`` side
 synchronises the core's stretched internal reset, not the pin, so a handshake that has
-begun always ends with one copy. After its reset the core side ignores
+begun always ends with one copy, provided ``HCLK`` runs through the core
+reset. After its reset the core side ignores
 ``req`` until it has seen it low. It then raises a reload request, which the
 ``HCLK`` side answers with a handshake of the applied set as it stands. If
 no APPLY has been written since an ``HRESETn`` that met no apply or reload

@@ -107,8 +107,8 @@ module hist_ahb_regs #(
     wire       launch          = commit_launch | reload_launch | stat_launch;
     wire       write_grant     = core_in_reset | (handshake_idle & ~launch);
 
-    // HRESETn is left out on purpose: req falls only on ack or a core reset,
-    // so a handshake that has started always ends with exactly one copy.
+    // HRESETn is left out on purpose: req falls only on ack or a core reset
+    // that HCLK samples, so a started handshake ends with exactly one copy.
     always @(posedge HCLK) begin
         if (launch) begin
             req <= 1'b1;
@@ -349,9 +349,9 @@ module hist_ahb_regs #(
     end
 
     // Read data
-    // read_data is the core's holding register. The core writes it before
-    // raising ack and keeps it until the handshake ends, so it is settled
-    // whenever ack_synced is high.
+    // read_data is the core's holding register. The core loads it on the
+    // edge that raises ack and keeps it until the handshake ends. HRDATA
+    // takes it two edges after the first synchroniser stage has caught ack.
     always @(posedge HCLK) begin
         if (state == STATE_READ) begin
             HRDATA <= register_value;
