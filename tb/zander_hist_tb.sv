@@ -259,6 +259,7 @@ module zander_hist_tb;
   bit flag_rates [CHANNELS];
   byte unsigned histogram [CHANNELS][MAX_HYPOTHESES][BINS];
   int unsigned counter [CHANNELS][STAT_COUNT];
+  int unsigned snapshot [CHANNELS][STAT_COUNT];
   bit collision_pending [CHANNELS];
   int wins [CHANNELS][MAX_HYPOTHESES];
 
@@ -464,6 +465,10 @@ module zander_hist_tb;
       collision_pending[c] = 1'b0;
       for (int k = 0; k < STAT_COUNT; k++) begin
         counter[c][k] = 0;
+        // The snapshot of COLLISIONS is held in the top, which the core reset leaves alone
+        if (k != STAT_COLLISIONS) begin
+          snapshot[c][k] = 0;
+        end
       end
     end
   endfunction
@@ -1068,6 +1073,7 @@ module zander_hist_tb;
   localparam int COMMAND_PROGRAM_CASE = 5;
   localparam int COMMAND_READ_ACCEPTED = 6;
   localparam int COMMAND_READ_PROBE = 7;
+  localparam int COMMAND_CHECK_SNAPSHOTS = 8;
 
   int ahb_command = COMMAND_NONE;
   bit ahb_immediate = 1'b0;
@@ -1082,6 +1088,7 @@ module zander_hist_tb;
         COMMAND_PROGRAM_CASE: add_case_settings();
         COMMAND_READ_ACCEPTED: add_accepted_reads();
         COMMAND_READ_PROBE: add_probe_reads();
+        COMMAND_CHECK_SNAPSHOTS: add_snapshot_checks();
         default: ;
       endcase
       if (!ahb_immediate) begin
@@ -1220,7 +1227,16 @@ module zander_hist_tb;
     transfers.delete();
     add_write(ADDR_SNAPSHOT, random32());
     for (int i = 0; i < CHANNELS * STAT_COUNT; i++) begin
-      add_expect(stat_address(i / STAT_COUNT, i % STAT_COUNT), model_counter(i / STAT_COUNT, i % STAT_COUNT));
+      snapshot[i / STAT_COUNT][i % STAT_COUNT] = model_counter(i / STAT_COUNT, i % STAT_COUNT);
+      add_expect(stat_address(i / STAT_COUNT, i % STAT_COUNT), snapshot[i / STAT_COUNT][i % STAT_COUNT]);
+    end
+  endfunction
+
+  // STAT_k reads with no SNAPSHOT before them
+  function automatic void add_snapshot_checks();
+    transfers.delete();
+    for (int i = 0; i < CHANNELS * STAT_COUNT; i++) begin
+      add_expect(stat_address(i / STAT_COUNT, i % STAT_COUNT), snapshot[i / STAT_COUNT][i % STAT_COUNT]);
     end
   endfunction
 
@@ -1251,6 +1267,10 @@ module zander_hist_tb;
 
   task automatic check_counters();
     ahb_do(COMMAND_CHECK_COUNTERS);
+  endtask
+
+  task automatic check_snapshots();
+    ahb_do(COMMAND_CHECK_SNAPSHOTS);
   endtask
 
   // APPLY with a quiet ingress, after which the core holds the applied set
@@ -1669,10 +1689,15 @@ module zander_hist_tb;
     apply_settings();
     queue_dwells(2, 180, 200);
     drain();
+
+    // The records and hits since the last SNAPSHOT leave every snapshot register as it was,
+    // and the core reset clears them all but COLLISIONS
+    check_snapshots();
     core_reset_assert();
     wait_core_cycles(8);
     core_reset_release();
     wait_ready();
+    check_snapshots();
     queue_dwells(3, 180, 220);
     drain();
     check_counters();
@@ -1787,6 +1812,7 @@ module zander_hist_tb;
   task automatic run_apply();
     logic [31:0] status;
     int held;
+    int started;
 
     power_up();
 
@@ -1912,6 +1938,17 @@ module zander_hist_tb;
     core_reset_release();
     wait_ready();
     queue_dwells(3, 180, 220);
+    drain();
+    check_counters();
+
+    // An APPLY in mid-dwell reaches the core at once, but the dwell in progress keeps the
+    // settings it started with. Its beats follow those settings, the next dwell's do not.
+    program_random_settings();
+    started = int'(dwells_started[0]);
+    queue_dwells(2, 500, 500);
+    wait_dwells(0, started + 1);
+    wait_core_cycles(40);
+    apply_settings();
     drain();
     check_counters();
   endtask
