@@ -5,14 +5,20 @@ set_thread_count 4
 
 set corner $::env(TIMING_CORNER)
 set reports $top_build/reports
+set odb $top_build/stages/11_final.odb
+# The ECO's top is timed by the same session
+if {[info exists ::env(TIMING_ODB)]} {
+  set odb $::env(TIMING_ODB)
+  set reports $::env(TIMING_REPORTS)
+}
 file mkdir $reports
 
-read_db $top_build/stages/11_final.odb
+read_db $odb
 read_corner $corner
 
 # Parasitics
 # The kit has one set of extraction rules. Each corner's session extracts and reads them back.
-set spef $top_build/stages/11_final_[string tolower $corner].spef
+set spef [file rootname $odb]_[string tolower $corner].spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef

@@ -1,0 +1,6 @@
+# zander_hist with the channel enable ECO: synthesis of the patched copy, for the equivalence check
+# The layout is not built from this netlist. The ECO stage edits the routed top instead.
+
+include flow/zander_hist/config.mk
+
+export VERILOG_FILES = $(addprefix build/eco/,$(shell cd build/eco && python3 ../../flow/zander_hist/rtl_files.py))
