@@ -821,6 +821,69 @@ module zander_hist_tb;
     return cycles;
   endfunction
 
+  // Carry into the upper half of the counters
+
+  localparam int CARRY = 65536;
+
+  // Hit of the next dwell that brings a counter to 65,536, or 0 if it is there already
+  function automatic int carry_hit(int channel, int index);
+    int unsigned count;
+    count = model_counter(channel, index);
+    return count < CARRY ? int'(CARRY - count) : 0;
+  endfunction
+
+  // One dwell on every lane with a shot on its first beat only, so that every hit lands in range
+  // of every hypothesis whatever the rates: the offsets stay at the dither, 63 at most, and the
+  // hits at 64 and up. A hit on every beat takes ACCEPTED and each UPDATES_h past 65,536.
+  // The beat after the hit that brings a counter to 65,536 has no hit. An upper half that steps
+  // one increment late reads right again after the next increment, but not after an idle cycle.
+  function automatic int build_carry();
+    int hits [CHANNELS];
+    int last_hit [CHANNELS];
+    int idle_after [CHANNELS][$];
+    int beats;
+    bit busy;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      hits[c] = 0;
+      last_hit[c] = 1;
+      for (int k = -1; k < hypotheses; k++) begin
+        int hit;
+        hit = carry_hit(c, k < 0 ? STAT_ACCEPTED : STAT_UPDATES + k);
+        if (hit > 0) begin
+          idle_after[c].push_back(hit);
+          last_hit[c] = hit > last_hit[c] ? hit : last_hit[c];
+        end
+      end
+      idle_after[c].sort();
+    end
+
+    beats = 0;
+    do begin
+      logic [127:0] lanes;
+      busy = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        bit idle;
+        idle = hits[c] >= last_hit[c];
+        while (idle_after[c].size() > 0 && idle_after[c][0] == hits[c]) begin
+          void'(idle_after[c].pop_front());
+          idle = 1'b1;
+        end
+        lanes[16 * c +: 16] = lane_word(beats == 0, beats == 0, 0, !idle, 64 + random_below(BINS - 64));
+        if (!idle) begin
+          hits[c]++;
+        end
+        busy |= hits[c] < last_hit[c] || idle_after[c].size() > 0;
+      end
+      beat_queue.push_back({1'b0, lanes});
+      beats++;
+    end while (busy || beats < MIN_DWELL);
+
+    // Closing dwell end, so that every channel sends the long dwell's record
+    beat_queue.push_back({1'b0, {CHANNELS{lane_word(1'b1, 1'b1, 0, 1'b0, 0)}}});
+    return beats + 1;
+  endfunction
+
   // The generators and the AHB master each run in a process of their own. Verilator inlines
   // a task at every call, and these are large.
   int traffic_count;
@@ -1575,6 +1638,14 @@ module zander_hist_tb;
       wait_core_cycles(2000 + random_below(2000));
     end
     drain();
+
+    // Every counter past the 16-bit boundary. The rates of extremes leave two update counters far
+    // behind, so only the other seeds go on. The dwell-end beat must come 160 cycles after the last.
+    if (!extremes) begin
+      wait_core_cycles(MIN_DWELL);
+      void'(build_carry());
+      drain();
+    end
     check_counters();
   endtask
 

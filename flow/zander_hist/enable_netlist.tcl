@@ -290,7 +290,7 @@ set staging_enable [eco_net u_ahb_regs.u_enable_staging_gate.enable]
 eco_cell OAI21x1_ASAP7_75t_L eco_enable_staging_enable $register_file \
   [list A1 $write_qn A2 $word_enable_n B [eco_nearest $hresetn_tree 1 $register_file] Y $staging_enable]
 set staging_clk [eco_net u_ahb_regs.enable_staging_clk]
-set staging_gate [eco_cell ICGx2_ASAP7_75t_L u_ahb_regs.u_enable_staging_gate.u_icg $register_file \
+set staging_gate [eco_cell ICGx1_ASAP7_75t_L u_ahb_regs.u_enable_staging_gate.u_icg $register_file \
   [list CLK [eco_nearest $hclk_tree 1 $register_file] ENA $staging_enable \
     SE [eco_pin_net {u_ahb_regs.HRDATA[4]$_DFFE_PP_} SE] GCLK $staging_clk]]
 
@@ -380,7 +380,7 @@ set applied_reset [eco_net eco_enable_applied_reset]
 eco_cell BUFx6f_ASAP7_75t_L eco_enable_applied_reset [eco_between $eco_nearest_point $applied_point 0.5] \
   [list A $reset_leaf Y $applied_reset]
 set applied_clk [eco_net u_ahb_regs.enable_applied_clk]
-eco_cell ICGx2_ASAP7_75t_L u_ahb_regs.u_enable_applied_gate.u_icg $applied_point \
+eco_cell ICGx1_ASAP7_75t_L u_ahb_regs.u_enable_applied_gate.u_icg $applied_point \
   [list CLK [eco_nearest $hclk_tree 1 $applied_point] ENA $applied_gate_enable \
     SE [eco_pin_net $applied_chain_flop SE] GCLK $applied_clk]
 set applied_qn {}
