@@ -124,8 +124,12 @@ proc eco_find_net {name} {
   return $net
 }
 
+# The netlist writer gives a net and a cell one namespace, so the ECO's own nets end in _net.
 proc eco_net {name} {
   global eco_block eco_nets
+  if {[string match eco_* $name]} {
+    append name _net
+  }
   set net [odb::dbNet_create $eco_block [eco_escaped $name]]
   if {$net eq "NULL"} {
     error "enable ECO: cannot create net $name"
@@ -224,14 +228,13 @@ proc eco_repeat {net from to step name {at_source 0}} {
 
 # Scan: a new flop goes into the chain just ahead of an existing flop of its clock, taking that
 # flop's scan input and enable, so that only the hop into the existing flop changes.
+# The new flop's functional output net carries the hop.
 proc eco_stitch {new_flop chain_flop} {
   set si_net [eco_pin_net $chain_flop SI]
   set se_net [eco_pin_net $chain_flop SE]
-  set hop [eco_net "[$new_flop getName]_scan_hop"]
   [$new_flop findITerm SI] connect $si_net
   [$new_flop findITerm SE] connect $se_net
-  [$new_flop findITerm QN] connect $hop
-  eco_move_pin $chain_flop SI $hop
+  eco_move_pin $chain_flop SI [[$new_flop findITerm QN] getNet]
 }
 
 # Sources
@@ -266,22 +269,22 @@ eco_cell NAND2x1_ASAP7_75t_L eco_enable_decode_zero_n $register_file \
 set word_enable_n [eco_net eco_enable_word_n]
 eco_cell OR2x2_ASAP7_75t_L eco_enable_word_n $register_file \
   [list A $decode_zero_n B [address_qn 4] Y $word_enable_n]
+# Reads of a channel block take priority in the register read, so both read selects also need
+# data_block low. The equivalence check compares every state of the address registers, not only
+# the reachable ones, in which a block address never decodes as word 0x004 or 0x000.
+set block_qn [eco_nearest [eco_tree [eco_pin_net {u_ahb_regs.data_block$_DFFE_PP_} QN]] 1 $register_file]
+set read_word [eco_net eco_enable_read_word]
+eco_cell NOR2x1_ASAP7_75t_L eco_enable_read_word $register_file \
+  [list A $word_enable_n B $read_qn Y $read_word]
 set read_enable_n [eco_net eco_enable_read_n]
-eco_cell OR2x4_ASAP7_75t_L eco_enable_read_n $register_file \
-  [list A $word_enable_n B $read_qn Y $read_enable_n]
-# The ID word's select takes address bit 4 in true form where synthesis left an inverter of it.
+eco_cell NAND2x2_ASAP7_75t_L eco_enable_read_n $register_file \
+  [list A $read_word B $block_qn Y $read_enable_n]
+set read_zero [eco_net eco_enable_read_zero]
+eco_cell NOR2x1_ASAP7_75t_L eco_enable_read_zero $register_file \
+  [list A $decode_zero_n B $read_qn Y $read_zero]
 set read_id [eco_net eco_enable_read_id]
-set address_4_tree [eco_tree [eco_pin_net {u_ahb_regs.data_address[4]$_DFFE_PP_} QN]]
-if {[catch {eco_nearest $address_4_tree -1 $register_file} address_4]} {
-  set read_zero [eco_net eco_enable_read_zero]
-  eco_cell NOR2x1_ASAP7_75t_L eco_enable_read_zero $register_file \
-    [list A $decode_zero_n B $read_qn Y $read_zero]
-  eco_cell AND2x2_ASAP7_75t_L eco_enable_read_id $register_file \
-    [list A $read_zero B [address_qn 4] Y $read_id]
-} else {
-  eco_cell NOR3x1_ASAP7_75t_L eco_enable_read_id $register_file \
-    [list A $decode_zero_n B $read_qn C $address_4 Y $read_id]
-}
+eco_cell AND3x1_ASAP7_75t_L eco_enable_read_id $register_file \
+  [list A $read_zero B [address_qn 4] C $block_qn Y $read_id]
 
 # Staging enable
 # The clock gate opens on HRESETn low or on a write commit to word 0x004. write_commit is
@@ -329,7 +332,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
       [list A [eco_nearest $hwdata_tree 1 $flop_point] B $reset_n Y $data]
   }
   set qn [eco_net "eco_enable_staging_qn_$bit"]
-  set flop [eco_cell $flop_master "u_ahb_regs.enable_staging\[$bit\]\$_SDFF_PN1_" $flop_point \
+  set flop [eco_cell SDFHx4_ASAP7_75t_L "u_ahb_regs.enable_staging\[$bit\]\$_SDFF_PN1_" $flop_point \
     [list CLK $staging_clk D $data QN $qn]]
   eco_stitch $flop {u_ahb_regs.HRDATA[4]$_DFFE_PP_}
   lappend staging_qn $qn
@@ -409,12 +412,19 @@ for {set c 0} {$c < 8} {incr c} {
 }
 
 # rate_load
-# The flop gives it inverted. A repeater at each stage carries it down the east column, and an
-# inverter beside each stage gives the true level for the stage's load mux. Stages 0 and 1 stand
-# side by side and share both.
+# The flop gives it inverted. An inverter at each stage carries it down the east column, and its
+# input and output give the stage's load mux both levels.
 set rate_load_tree [eco_tree [eco_pin_net {u_core_ctrl.rate_load$_SDFF_PN0_} QN]]
 set rate_load_n [eco_nearest $rate_load_tree 1 $stage_0]
-set rate_load_n [eco_repeat $rate_load_n $eco_nearest_point $stage_0 120.0 eco_enable_rate_load_feed 1]
+set rate_load_chain [eco_repeat $rate_load_n $eco_nearest_point $stage_0 80.0 eco_enable_rate_load_feed]
+set chain_polarity -1
+
+set collector_flops {}
+foreach inst [$eco_block getInsts] {
+  if {[string match u_collector.gen_stage* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend collector_flops $inst
+  }
+}
 
 # Per stage: the active enable, its load mux and the take gate
 # take = rec_valid & enable_active replaces rec_valid at every load of the stage but the
@@ -422,33 +432,66 @@ set rate_load_n [eco_repeat $rate_load_n $eco_nearest_point $stage_0 120.0 eco_e
 for {set c 0} {$c < 8} {incr c} {
   set point [lindex $stage_points $c]
 
-  if {$c != 1} {
-    set stage_n [eco_net "eco_enable_rate_load_n_$c"]
-    eco_cell BUFx6f_ASAP7_75t_L "eco_enable_rate_load_buffer_$c" [eco_offset $point 0 -2] \
-      [list A $rate_load_n Y $stage_n]
-    set rate_load_n $stage_n
-    set stage_load [eco_net "eco_enable_rate_load_$c"]
-    eco_cell INVx2_ASAP7_75t_L "eco_enable_rate_load_$c" $point [list A $stage_n Y $stage_load]
+  # The active enable and its gates sit among the loads of rec_valid[c], where the take gate goes.
+  set record [eco_find_net "rec_valid\[$c\]"]
+  set take_x 0.0
+  set take_y 0.0
+  set loads 0
+  foreach iterm [$record getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [eco_centre [$iterm getInst]] x y
+      set take_x [expr {$take_x + $x}]
+      set take_y [expr {$take_y + $y}]
+      incr loads
+    }
   }
+  if {!$loads} {
+    error "enable ECO: rec_valid\[$c\] has no load"
+  }
+  set cluster [list [expr {$take_x / $loads}] [expr {$take_y / $loads}]]
 
-  set applied [eco_repeat [lindex $applied_qn $c] $applied_point $point 120.0 "eco_enable_applied_feed_$c"]
+  set next [eco_net "eco_enable_rate_load_$c"]
+  eco_cell INVx4_ASAP7_75t_L "eco_enable_rate_load_$c" [eco_offset $cluster 0 -2] \
+    [list A $rate_load_chain Y $next]
+  if {$chain_polarity > 0} {
+    set stage_load $rate_load_chain
+    set stage_n $next
+  } else {
+    set stage_load $next
+    set stage_n $rate_load_chain
+  }
+  set rate_load_chain $next
+  set chain_polarity [expr {-$chain_polarity}]
+
+  set applied [eco_repeat [lindex $applied_qn $c] $applied_point $cluster 120.0 "eco_enable_applied_feed_$c"]
   set active_qn [eco_net "eco_enable_active_qn_$c"]
   set mux [eco_net "eco_enable_active_mux_$c"]
-  eco_cell AOI22x1_ASAP7_75t_L "eco_enable_active_mux_$c" $point \
+  eco_cell AOI22x1_ASAP7_75t_L "eco_enable_active_mux_$c" $cluster \
     [list A1 $stage_load A2 $applied B1 $stage_n B2 $active_qn Y $mux]
   set reset_tree [eco_tree [eco_pin_net "u_reset_sync.collector_rst_n\[$c\]\$_DFF_P_" QN]]
   set data [eco_net "eco_enable_active_data_$c"]
-  eco_cell OR2x2_ASAP7_75t_L "eco_enable_active_data_$c" $point \
-    [list A [eco_nearest $reset_tree 1 $point] B $mux Y $data]
-  # Stage 1's flop takes stage 0's clock leaf, scan enable and place in the chain, since the two
-  # stages stand side by side, so that fewer released nets change.
-  set host_name [stage_valid_name [expr {$c == 1 ? 0 : $c}]]
-  set flop [eco_cell $flop_master "u_collector.gen_stage\[$c\].enable_active\$_SDFFE_PN1P_" $point \
+  eco_cell OR2x2_ASAP7_75t_L "eco_enable_active_data_$c" $cluster \
+    [list A [eco_nearest $reset_tree 1 $cluster] B $mux Y $data]
+  # The flop goes into the chain ahead of the collector flop nearest to it and takes that flop's
+  # clock leaf and scan enable. Stage 1's flop joins stage 0's host, since the two stand side by
+  # side, so that fewer released nets change.
+  if {$c != 1} {
+    set host_name NULL
+    set best_distance 1e30
+    foreach inst $collector_flops {
+      lassign [eco_centre $inst] x y
+      set distance [expr {abs($x - [lindex $cluster 0]) + abs($y - [lindex $cluster 1])}]
+      if {$distance < $best_distance} {
+        set host_name [$inst getName]
+        set best_distance $distance
+      }
+    }
+  }
+  set flop [eco_cell $flop_master "u_collector.gen_stage\[$c\].enable_active\$_SDFFE_PN1P_" $cluster \
     [list CLK [eco_pin_net $host_name CLK] D $data QN $active_qn]]
   eco_stitch $flop $host_name
 
   # Take gate
-  set record [eco_find_net "rec_valid\[$c\]"]
   set record_tree [eco_tree $record]
   set flag_name "u_collector.gen_counter\[$c\].flag\$_SDFFE_PP0P_"
   set flag_pins {}
@@ -473,8 +516,6 @@ for {set c 0} {$c < 8} {incr c} {
   if {$c > 0 && ![llength $flag_pins]} {
     error "enable ECO: the collision flag of channel $c reads no rec_valid"
   }
-  set record_n [eco_net "eco_enable_record_n_$c"]
-  eco_cell INVx1_ASAP7_75t_L "eco_enable_record_n_$c" $point [list A $record Y $record_n]
   set take [eco_net "eco_enable_take_$c"]
   foreach iterm [$record getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
@@ -482,7 +523,9 @@ for {set c 0} {$c < 8} {incr c} {
       $iterm connect $take
     }
   }
-  eco_cell NOR2x1_ASAP7_75t_L "eco_enable_take_$c" $point [list A $record_n B $active_qn Y $take]
+  set record_n [eco_net "eco_enable_record_n_$c"]
+  eco_cell INVx1_ASAP7_75t_L "eco_enable_record_n_$c" $cluster [list A $record Y $record_n]
+  eco_cell NOR2x2_ASAP7_75t_L "eco_enable_take_$c" $cluster [list A $record_n B $active_qn Y $take]
   foreach {iterm sign} $flag_pins {
     $iterm disconnect
     $iterm connect [expr {$sign > 0 ? $record : $record_n}]
