@@ -837,7 +837,7 @@ module zander_hist_tb;
   // hits at 64 and up. A hit on every beat takes ACCEPTED and each UPDATES_h past 65,536.
   // The beat after the hit that brings a counter to 65,536 has no hit. An upper half that steps
   // one increment late reads right again after the next increment, but not after an idle cycle.
-  function automatic int build_carry();
+  function automatic void build_carry();
     int hits [CHANNELS];
     int last_hit [CHANNELS];
     int idle_after [CHANNELS][$];
@@ -881,7 +881,6 @@ module zander_hist_tb;
 
     // Closing dwell end, so that every channel sends the long dwell's record
     beat_queue.push_back({1'b0, {CHANNELS{lane_word(1'b1, 1'b1, 0, 1'b0, 0)}}});
-    return beats + 1;
   endfunction
 
   // The generators and the AHB master each run in a process of their own. Verilator inlines
@@ -1639,11 +1638,11 @@ module zander_hist_tb;
     end
     drain();
 
-    // Every counter past the 16-bit boundary. The rates of extremes leave two update counters far
-    // behind, so only the other seeds go on. The dwell-end beat must come 160 cycles after the last.
+    // Every counter past the 16-bit boundary. With extremes, two update counters lag far behind,
+    // so only the other seeds go on. The wait keeps the first dwell end from being an overrun.
     if (!extremes) begin
       wait_core_cycles(MIN_DWELL);
-      void'(build_carry());
+      build_carry();
       drain();
     end
     check_counters();
