@@ -3,4 +3,4 @@
 
 include flow/zander_hist/config.mk
 
-export VERILOG_FILES = $(addprefix build/eco/,$(shell cd build/eco && python3 ../../flow/zander_hist/rtl_files.py))
+export VERILOG_FILES = $(addprefix build/eco/,$(shell cd build/eco && python3 $(CURDIR)/flow/zander_hist/rtl_files.py))
