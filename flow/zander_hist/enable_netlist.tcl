@@ -220,7 +220,7 @@ proc eco_repeat {net from to step name {at_source 0}} {
   for {set i 1} {$i <= $count} {incr i} {
     set out [eco_net ${name}_$i]
     set fraction [expr {$at_source ? double($i - 1) / $count : double($i) / ($count + 1)}]
-    eco_cell BUFx6f_ASAP7_75t_L ${name}_buffer_$i [eco_between $from $to $fraction] [list A $net Y $out]
+    eco_cell BUFx12f_ASAP7_75t_L ${name}_buffer_$i [eco_between $from $to $fraction] [list A $net Y $out]
     set net $out
   }
   return $net
@@ -451,7 +451,7 @@ for {set c 0} {$c < 8} {incr c} {
   set cluster [list [expr {$take_x / $loads}] [expr {$take_y / $loads}]]
 
   set next [eco_net "eco_enable_rate_load_$c"]
-  eco_cell INVx4_ASAP7_75t_L "eco_enable_rate_load_$c" [eco_offset $cluster 0 -2] \
+  eco_cell INVx6_ASAP7_75t_L "eco_enable_rate_load_$c" [eco_offset $cluster 0 -2] \
     [list A $rate_load_chain Y $next]
   if {$chain_polarity > 0} {
     set stage_load $rate_load_chain
@@ -487,7 +487,7 @@ for {set c 0} {$c < 8} {incr c} {
       }
     }
   }
-  set flop [eco_cell $flop_master "u_collector.gen_stage\[$c\].enable_active\$_SDFFE_PN1P_" $cluster \
+  set flop [eco_cell SDFHx4_ASAP7_75t_L "u_collector.gen_stage\[$c\].enable_active\$_SDFFE_PN1P_" $cluster \
     [list CLK [eco_pin_net $host_name CLK] D $data QN $active_qn]]
   eco_stitch $flop $host_name
 
