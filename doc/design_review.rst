@@ -633,6 +633,27 @@ Findings
      - scan enable check
      - Run 27: ``scan_en`` 2,335.8 ps (all 36,473 SE pins reached),
        ``test_mode`` 679.5 ps (17 reset registers).
+   * - S25
+     - Found by the channel's mutants check: in pocket 2's update
+       counter, ``low_full`` inverted or stuck at 0 survived, because no
+       bench run counted past 65,535, so no run checked a counter's upper
+       half. Three more survivors (the settings gate's test enable, the
+       snapshot gates' enables) showed that no run read STAT_k without a
+       SNAPSHOT before it, or across a core reset.
+     - medium
+     - No design change. Run ``random`` (seed 1) ends with one dwell on
+       all eight lanes, one shot and a hit on every beat, so ACCEPTED and
+       every UPDATES_h pass 65,536, with an idle beat after each carry.
+       Run ``core_reset`` reads every STAT_k with no SNAPSHOT before it,
+       after two dwells and after the second core reset, and run
+       ``apply`` ends with an APPLY in mid-dwell.
+     - mutants check of the channel and of the ECO's copy
+     - Each new check failed on a scratch copy with one mutant and
+       passed on the design. Channel mutants check: the five survivors
+       are caught; four equivalent ones remain (the pocket flag's
+       compare of S13, a register reset that the stretched core reset
+       makes invisible, and two readout registers reloaded with the same
+       value before they are read).
 
 Review of the clock tree
 ------------------------
@@ -898,6 +919,10 @@ passing in the ECO's sign-off bench (16 of 16, coverage PASS).
      - No bound on when the copy edge falls.
      - Specified: the 4th or 5th ``core_clk`` edge after the APPLY's data
        phase; the 9th to 15th after a core reset for the reload.
-     - bench calibration (eight phases, all gave the 4th edge)
-     - Partly covered: the 5th-edge branch and the reload window were not
-       reached
+     - bench calibration, which counts ``core_clk`` edges up to the
+       ``HCLK`` edge that ends the data phase, an edge on that instant
+       counted as before it
+     - Partly covered: eight phases in the bench and 80 in a scratch sweep
+       all gave the 4th edge (the earlier reading 0.05 ns after the
+       ``HCLK`` edge miscounted 4 of the 80); the 5th-edge branch and the
+       reload window were not reached
