@@ -610,6 +610,28 @@ part, because their number depends on the routes the ECO finds.
        of chains 8 and 9 that the new flops split (24) and the ``scan_en``
        leaf nets of the new flops and gates (4)
 
+The ECO stage (``flow/zander_hist/enable_eco.tcl`` with
+``flow/zander_hist/enable_netlist.tcl``) builds a different mix to the same
+total. The top's scan flops have only an inverted output, so each take gate
+is an inverter of ``rec_valid[c]`` and a NOR2 with the active enable's
+inverted output, and each read term a NOR2 into an OR2 on the ``HRDATA``
+data. Both read selects also need ``data_block`` low, because a channel
+block read has priority in the register read and the equivalence check
+compares every state of the address registers. Four staging bits (0, 5, 6
+and 7) take the data of the seed's set bits, which load the same
+``HWDATA[k]`` or 1. ``rate_load`` runs down the column on one inverter a
+stage, whose input and output give the stage's load mux both levels.
+Each stage's active enable and gates sit at the centroid of
+``rec_valid[c]``'s loads, up to 90 um south of the stage's valid flop. By
+group: 24 flops, 2 clock gates, 8 decode and select cells, 5 for the
+staging gate's enable and data, 16 read terms, 8 applied data gates, 16
+load-mux gates, 16 take gates with their inverters, 8 ``rate_load``
+inverters and 23 repeaters (19 on the applied feeds, 2 on the gate
+enable, 1 on the ``rate_load`` feed and 1 on ``HRESETn``), 126 cells in
+all. The new flops join chains 8 and 9 ahead of an
+existing flop beside them (stage 1's shares stage 0's place), so 10 scan
+hops change instead of 24.
+
 The new flops are plain flops with synchronous resets, like the rest of
 the top, and become ``SDFH`` flops in the scan swap. Both new clock gates
 take ``scan_en`` on their test enable, as every other gate does, so the
