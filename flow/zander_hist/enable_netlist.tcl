@@ -53,10 +53,10 @@ proc eco_centre {inst} {
 
 # Nets of a signal behind its buffers and inverters, each with its polarity against the root
 proc eco_tree {root} {
-  set tree [dict create [$root getName] [list $root 1]]
-  set queue [list $root 1]
+  set tree [dict create [$root getName] [list $root 1 0]]
+  set queue [list $root 1 0]
   while {[llength $queue]} {
-    set queue [lassign $queue net polarity]
+    set queue [lassign $queue net polarity depth]
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
@@ -71,8 +71,8 @@ proc eco_tree {root} {
         continue
       }
       set sign [expr {[string match INV* $master] ? -$polarity : $polarity}]
-      dict set tree [$out getName] [list $out $sign]
-      lappend queue $out $sign
+      dict set tree [$out getName] [list $out $sign [expr {$depth + 1}]]
+      lappend queue $out $sign [expr {$depth + 1}]
     }
   }
   return $tree
@@ -80,14 +80,20 @@ proc eco_tree {root} {
 
 # The net of a tree with the wanted polarity whose load, other than a buffer, is nearest to a
 # point. A new load then hangs on a leaf net, never on a trunk net of a clock or reset tree.
-# The load's place is left in eco_nearest_point.
-proc eco_nearest {tree polarity point} {
+# The load's place is left in eco_nearest_point. With deep, a net up to 40 um further that lies
+# behind more buffers wins: on a data input that keeps the hold delays that repair put there.
+proc eco_nearest {tree polarity point {deep 0}} {
   global eco_dbu eco_nearest_point
   lassign $point x y
   set best NULL
   set best_distance 1e30
   dict for {name entry} $tree {
-    lassign $entry net sign
+    lassign $entry net sign depth
+    if {$deep} {
+      set depth_bonus [expr {40.0 * $depth}]
+    } else {
+      set depth_bonus 0.0
+    }
     if {$sign != $polarity} {
       continue
     }
@@ -98,7 +104,7 @@ proc eco_nearest {tree polarity point} {
         continue
       }
       lassign [eco_centre $inst] ix iy
-      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      set distance [expr {abs($ix - $x) + abs($iy - $y) - $depth_bonus}]
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
@@ -228,10 +234,17 @@ proc eco_repeat {net from to step name {at_source 0}} {
 
 # Scan: a new flop goes into the chain just ahead of an existing flop of its clock, taking that
 # flop's scan input and enable, so that only the hop into the existing flop changes.
-# The new flop's functional output net carries the hop.
-proc eco_stitch {new_flop chain_flop} {
+# The new flop's functional output net carries the hop. A flop behind a new clock gate sees its
+# clock a gate's delay late, so its hop in can take delay buffers for hold.
+proc eco_stitch {new_flop chain_flop {delays 0}} {
   set si_net [eco_pin_net $chain_flop SI]
   set se_net [eco_pin_net $chain_flop SE]
+  set point [eco_centre $new_flop]
+  for {set i 1} {$i <= $delays} {incr i} {
+    set out [eco_net "eco_enable_hop_[$new_flop getName]_$i"]
+    eco_cell BUFx2_ASAP7_75t_L "eco_enable_hop_delay_[llength $::eco_cells]" $point [list A $si_net Y $out]
+    set si_net $out
+  }
   [$new_flop findITerm SI] connect $si_net
   [$new_flop findITerm SE] connect $se_net
   eco_move_pin $chain_flop SI [[$new_flop findITerm QN] getNet]
@@ -329,12 +342,12 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set data [eco_net "eco_enable_staging_data_$bit"]
     set hwdata_tree [eco_tree [eco_find_net "HWDATA\[$bit\]"]]
     eco_cell OR2x2_ASAP7_75t_L "eco_enable_staging_data_$bit" $flop_point \
-      [list A [eco_nearest $hwdata_tree 1 $flop_point] B $reset_n Y $data]
+      [list A [eco_nearest $hwdata_tree 1 $flop_point 1] B $reset_n Y $data]
   }
   set qn [eco_net "eco_enable_staging_qn_$bit"]
   set flop [eco_cell SDFHx4_ASAP7_75t_L "u_ahb_regs.enable_staging\[$bit\]\$_SDFF_PN1_" $flop_point \
     [list CLK $staging_clk D $data QN $qn]]
-  eco_stitch $flop {u_ahb_regs.HRDATA[4]$_DFFE_PP_}
+  eco_stitch $flop {u_ahb_regs.HRDATA[4]$_DFFE_PP_} [expr {$bit == 0 ? 2 : 0}]
   lappend staging_qn $qn
 
   # Read term: HRDATA[k] loads 0 at word 0x004 in the released map, so ORing the enable bit into
@@ -394,7 +407,7 @@ for {set c 0} {$c < 8} {incr c} {
   set qn [eco_net "eco_enable_applied_qn_$c"]
   set flop [eco_cell SDFHx4_ASAP7_75t_L "u_ahb_regs.enable_applied\[$c\]\$_SDFF_PN1_" $applied_point \
     [list CLK $applied_clk D $data QN $qn]]
-  eco_stitch $flop $applied_chain_flop
+  eco_stitch $flop $applied_chain_flop [expr {$c == 0 ? 1 : 0}]
   lappend applied_qn $qn
 }
 
@@ -415,8 +428,12 @@ for {set c 0} {$c < 8} {incr c} {
 # The flop gives it inverted. An inverter at each stage carries it down the east column, and its
 # input and output give the stage's load mux both levels.
 set rate_load_tree [eco_tree [eco_pin_net {u_core_ctrl.rate_load$_SDFF_PN0_} QN]]
+# A small buffer beside the tapped load keeps the released rate_load net's load as it was: the
+# routed trial without it took 17 ps from the rate copy gate enable of channel 7.
 set rate_load_n [eco_nearest $rate_load_tree 1 $stage_0]
-set rate_load_chain [eco_repeat $rate_load_n $eco_nearest_point $stage_0 80.0 eco_enable_rate_load_feed]
+set rate_load_tap [eco_net eco_enable_rate_load_tap]
+eco_cell BUFx2_ASAP7_75t_L eco_enable_rate_load_tap $eco_nearest_point [list A $rate_load_n Y $rate_load_tap]
+set rate_load_chain [eco_repeat $rate_load_tap $eco_nearest_point $stage_0 80.0 eco_enable_rate_load_feed]
 set chain_polarity -1
 
 set collector_flops {}
@@ -463,7 +480,7 @@ for {set c 0} {$c < 8} {incr c} {
   set rate_load_chain $next
   set chain_polarity [expr {-$chain_polarity}]
 
-  set applied [eco_repeat [lindex $applied_qn $c] $applied_point $cluster 120.0 "eco_enable_applied_feed_$c"]
+  set applied [eco_repeat [lindex $applied_qn $c] $applied_point $cluster 120.0 "eco_enable_applied_feed_$c" 1]
   set active_qn [eco_net "eco_enable_active_qn_$c"]
   set mux [eco_net "eco_enable_active_mux_$c"]
   eco_cell AOI22x1_ASAP7_75t_L "eco_enable_active_mux_$c" $cluster \
@@ -471,7 +488,7 @@ for {set c 0} {$c < 8} {incr c} {
   set reset_tree [eco_tree [eco_pin_net "u_reset_sync.collector_rst_n\[$c\]\$_DFF_P_" QN]]
   set data [eco_net "eco_enable_active_data_$c"]
   eco_cell OR2x2_ASAP7_75t_L "eco_enable_active_data_$c" $cluster \
-    [list A [eco_nearest $reset_tree 1 $cluster] B $mux Y $data]
+    [list A [eco_nearest $reset_tree 1 $cluster 1] B $mux Y $data]
   # The flop goes into the chain ahead of the collector flop nearest to it and takes that flop's
   # clock leaf and scan enable. Stage 1's flop joins stage 0's host, since the two stand side by
   # side, so that fewer released nets change.
@@ -496,7 +513,7 @@ for {set c 0} {$c < 8} {incr c} {
   set flag_name "u_collector.gen_counter\[$c\].flag\$_SDFFE_PP0P_"
   set flag_pins {}
   dict for {name entry} $record_tree {
-    lassign $entry net sign
+    lassign $entry net sign depth
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm getIoType] ne "INPUT" || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
