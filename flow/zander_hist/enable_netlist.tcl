@@ -436,6 +436,7 @@ eco_cell BUFx2_ASAP7_75t_L eco_enable_rate_load_tap $eco_nearest_point [list A $
 set rate_load_chain [eco_repeat $rate_load_tap $eco_nearest_point $stage_0 80.0 eco_enable_rate_load_feed]
 set chain_polarity -1
 
+set core_clk_tree [eco_tree [eco_find_net core_clk]]
 set collector_flops {}
 foreach inst [$eco_block getInsts] {
   if {[string match u_collector.gen_stage* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -489,9 +490,10 @@ for {set c 0} {$c < 8} {incr c} {
   set data [eco_net "eco_enable_active_data_$c"]
   eco_cell OR2x2_ASAP7_75t_L "eco_enable_active_data_$c" $cluster \
     [list A [eco_nearest $reset_tree 1 $cluster 1] B $mux Y $data]
-  # The flop goes into the chain ahead of the collector flop nearest to it and takes that flop's
-  # clock leaf and scan enable. Stage 1's flop joins stage 0's host, since the two stand side by
-  # side, so that fewer released nets change.
+  # The flop hangs on the core_clk leaf nearest to it, since the host's leaf put stage 7's flop
+  # 80.8 ps of clock transition away (run 28). It goes into the chain ahead of the collector flop
+  # nearest to it and takes that flop's scan enable. Stage 1's flop joins stage 0's host, since
+  # the two stand side by side, so that fewer released nets change.
   if {$c != 1} {
     set host_name NULL
     set best_distance 1e30
@@ -505,7 +507,7 @@ for {set c 0} {$c < 8} {incr c} {
     }
   }
   set flop [eco_cell SDFHx4_ASAP7_75t_L "u_collector.gen_stage\[$c\].enable_active\$_SDFFE_PN1P_" $cluster \
-    [list CLK [eco_pin_net $host_name CLK] D $data QN $active_qn]]
+    [list CLK [eco_nearest $core_clk_tree 1 $cluster] D $data QN $active_qn]]
   eco_stitch $flop $host_name
 
   # Take gate
