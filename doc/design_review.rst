@@ -598,9 +598,9 @@ Findings
      - Channel closed in run 27: every seed passed, and the union holds
        75.3% of the area and 92.7% of the signal wire; the windows never
        drawn are 24 over the register files and 2 holding 0.3% of the
-       wire. Top open: seeds 2 and 3 passed (union 93.9% of the signal wire);
-       six more seeds are owed, at about 22 minutes of the machine
-       each.
+       wire. Top open: seeds 2 and 3 passed (union 93.9% of the signal wire),
+       and seed 4 passed on run 27's database rebuilt in run 28; five
+       more seeds are owed, at about 22 minutes of the machine each.
    * - S23
      - Found by the router's own checker on run 24's routing ECO database:
        58 markers (49 on one signal net, 7 corner spacings and 2
@@ -914,7 +914,9 @@ passing in the ECO's sign-off bench (16 of 16, coverage PASS).
      - Both new clock gates take ``scan_en``; chains 8 and 9 grow by 8
        and 16.
      - scan shift check of the ECO'd top
-     - Open: the physical ECO that stitches the flops is not yet built
+     - Run 28: PASS through all ten chains (4,224 clocks), chain 8 with
+       1,991 flops and chain 9 with 1,417; the version after run 28 is not
+       yet checked
    * - E16
      - No bound on when the copy edge falls.
      - Specified: the 4th or 5th ``core_clk`` edge after the APPLY's data

@@ -64,6 +64,7 @@ $(ECO_TOP)/stages/12_eco.odb: $(ECO_TOP)/stamps/eco
 	openroad -no_init -threads 8 -exit flow/zander_hist/enable_eco.tcl > $(ECO_TOP)/logs/12_eco.log 2>&1
 
 $(ECO_TOP)/stages/12_eco.gds: $(ECO_TOP)/stages/12_eco.odb $(TOP_CHANNEL_GDS)
+	@mkdir -p $(ECO_TOP)/logs/asap7/zander_hist/base
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/zander_hist/config.mk \
 	  WORK_HOME=$(ECO_TOP) NUM_CORES=4 ADDITIONAL_GDS="$(TOP_CHANNEL_GDS)" \
 	  GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' GDS_FINAL_FILE=$@ do-gds

@@ -308,3 +308,15 @@ standard-cell area without taps and fill.
      - 0
      - 0 markers after the routing ECO; routing check PASS
      - 3,184.5
+   * - `28 <28_eco.rst>`_
+     - ``925a3e4`` (ECO stage) on run 27's database rebuilt from ``a8f44cd``
+     - top with the channel enable ECO
+     - ECO stage to fill and GDS; ECO sign-off: frozen, equivalence,
+       gate-level simulation, RTL, LVS, routing, drop PASS; slack,
+       electrical and clocks FAIL; scan shift PASS
+     - -1.6
+     - -1.6
+     - -21.5
+     - 0
+     - 0 markers after the ECO's detailed route
+     -
