@@ -241,8 +241,9 @@ proc eco_stitch {new_flop chain_flop {delays 0}} {
   set se_net [eco_pin_net $chain_flop SE]
   set point [eco_centre $new_flop]
   for {set i 1} {$i <= $delays} {incr i} {
-    set out [eco_net "eco_enable_hop_[$new_flop getName]_$i"]
-    eco_cell BUFx2_ASAP7_75t_L "eco_enable_hop_delay_[llength $::eco_cells]" $point [list A $si_net Y $out]
+    set index [llength $::eco_cells]
+    set out [eco_net "eco_enable_hop_$index"]
+    eco_cell BUFx2_ASAP7_75t_L "eco_enable_hop_delay_$index" $point [list A $si_net Y $out]
     set si_net $out
   }
   [$new_flop findITerm SI] connect $si_net
