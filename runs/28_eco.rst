@@ -139,7 +139,15 @@ repeater beside each applied flop, and each active enable on its nearest
 version adds 138 cells and routes 85 released nets again, with the worst
 transition at 104.8 ps (124.0 ps before). The 12 cells over the plan's
 estimate are hold delays and taps that the estimate did not count. That
-version has not been routed and signed off in this run.
+version (commit ``3ff0279``) was also routed, in a folder of its own: 138
+cells, 83 released nets, no routing marker, and the sign-off equivalence
+check passed on it (a scratch copy of the configuration pointing at that
+folder). Its routed timing could not be read, because the scan hop delays'
+net names carried the flop names with brackets and a dollar sign, and the
+SPEF written from it did not read back (STA-1670); the names are plain
+since commit ``c8d48fb``, and that trial's sign-off was stopped. The
+clock leaf change of commit ``02d3f20`` came after it and has been tried on
+global routes only.
 
 Not run or not checked
 ----------------------
