@@ -113,10 +113,18 @@ Sign-off checks of ``zander_hist-eco1`` on this database, as reported:
    PASS  sdc          23 of 23 items passed
    PASS  ir           2 of 2 items passed
    PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  goals        5 of 6 items passed
+           fail nets_rerouted: 231 (at most 85)
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL zander_hist-eco1 (not signed off): 25 passed; failed: slack, clocks, electrical, goals, record
 
 The lock check had nothing to compare in the clone's folder (N/A), and the
-kit has no antenna rules (N/A). The DRC, goals, levels, faults and record
-checks had not reported when this record was written.
+kit has no antenna rules (N/A). The sign-off counts 231 released nets with
+changed wires, where the stage changed the pins of 83: the detailed router
+also moved neighbouring wires. ``runs/signoff.csv`` has no row for the ECO,
+so the record check could not compare (ERROR).
 
 Causes and fixes
 ----------------

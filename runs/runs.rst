@@ -311,9 +311,10 @@ standard-cell area without taps and fill.
    * - `28 <28_eco.rst>`_
      - ``925a3e4`` (ECO stage) on run 27's database rebuilt from ``a8f44cd``
      - top with the channel enable ECO
-     - ECO stage to fill and GDS; ECO sign-off: frozen, equivalence,
-       gate-level simulation, RTL, LVS, routing, drop PASS; slack,
-       electrical and clocks FAIL; scan shift PASS
+     - ECO stage to fill and GDS; ECO sign-off SIGNOFF FAIL, 25 checks
+       passed (frozen, equivalence, gate-level simulation, RTL, LVS, DRC,
+       routing, drop); slack, electrical, clocks, goals (nets rerouted) and
+       record failed; scan shift PASS
      - -1.6
      - -1.6
      - -21.5
