@@ -122,8 +122,9 @@ Sign-off checks of ``zander_hist-eco1`` on this database, as reported:
 
 The lock check had nothing to compare in the clone's folder (N/A), and the
 kit has no antenna rules (N/A). The sign-off counts 231 released nets with
-changed wires, where the stage changed the pins of 83: the detailed router
-also moved neighbouring wires. ``runs/signoff.csv`` has no row for the ECO,
+changed wires, where the stage changed the pins of 83; the others were not
+broken down in this run, and wires that the detailed router moved beside
+the new routes are the likely share. ``runs/signoff.csv`` has no row for the ECO,
 so the record check could not compare (ERROR).
 
 Causes and fixes
