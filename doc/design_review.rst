@@ -260,7 +260,7 @@ Findings
      - guide check of the global route and hold stages, with its self-test
        on the tree routed without the run-time abstract; routed timing and
        clock check of the top
-     - Guide check passed in the tree route, global route and hold stages of runs 16 to 18. Run 18 routed: setup +14.4 ps at SS and hold +0.3 ps at FF in routed timing, and the sign-off ``clocks`` check passed; the top's clock check missed its trunk share (89.1%) and one clock transition (90.0 ps): open.
+     - Guide check passed in the tree route, global route and hold stages of runs 16 to 18. Run 27's routed clock check: trunk share 91.2% on M6-M7 against 90%, worst clock transition 41.9 ps against 50 ps: closed.
    * - S12
      - Found by the channel's sign-off after the bank pipe's guard: routing
        left two selector pins at 100.6 and 100.8 ps against the 100 ps
