@@ -13,6 +13,7 @@ VIEWS_OUT             ?= build/views
 VIEWS_PROVISIONAL ?=
 
 VIEWS_WORK     := $(VIEWS_OUT)/work
+VIEW_ROUNDTRIP := $(PYTHON) scripts/view_roundtrip.py
 VIEWS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 VIEWS_MANIFEST := $(PYTHON) scripts/views_manifest.py --out $(VIEWS_OUT) \
   --channel-stages $(VIEWS_CHANNEL) --top-stages $(VIEWS_TOP) \
@@ -25,7 +26,8 @@ VIEWS_INPUTS := $(addprefix $(VIEWS_CHANNEL)/,10_final.odb 10_final.gds 10_final
   $(addprefix $(VIEWS_TOP)/,11_final.odb 11_final.gds 11_final.v 11_final_ss.spef 11_final_ff.spef) \
   $(foreach run,$(VIEWS_SIGNOFF_CHANNEL) $(VIEWS_SIGNOFF_TOP),$(run)/report.json $(run)/layout/final.pg.v \
     $(foreach mode,func shift,$(foreach corner,SS TT FF,$(run)/timing/$(mode)/$(corner)/effective.sdc))) \
-  constraints/hist_channel.sdc constraints/zander_hist.sdc constraints/grade.sdc scripts/grade_setup.py
+  constraints/hist_channel.sdc constraints/zander_hist.sdc constraints/grade.sdc scripts/grade_setup.py \
+  scripts/view_liberty.py scripts/view_roundtrip.py flow/common/view_arcs.tcl
 
 .PHONY: views
 
@@ -54,9 +56,15 @@ views:
 	      $(VIEWS_OPENROAD) flow/common/views.tcl > $(VIEWS_WORK)/$${level}_$$lower.log 2>&1 \
 	      || { echo "views: $$level at $$corner failed, see $(VIEWS_WORK)/$${level}_$$lower.log"; exit 1; }; \
 	    test -s $(VIEWS_OUT)/$$level/$${level}_$$lower.lib || { echo "views: no $${level}_$$lower.lib"; exit 1; }; \
+	    side=late; if [ $$corner = FF ]; then side=early; fi; \
+	    $(VIEW_ROUNDTRIP) --lib $(VIEWS_OUT)/$$level/$${level}_$$lower.lib --flat-slacks $(VIEWS_WORK)/$${level}_$${lower}_slacks.txt \
+	      --sdc constraints/$$level.sdc --side $$side --work $(VIEWS_WORK)/roundtrip/$${level}_$$lower || exit 1; \
 	  done; \
 	  test -s $(VIEWS_OUT)/$$level/$$level.lef || { echo "views: no $$level.lef"; exit 1; }; \
 	done
+
+# The roundtrip check on a view that the rewrite left out
+	$(call expect_failure,view roundtrip on the top's bare SS view,$(VIEWS_WORK)/roundtrip/bare.log,slacks off by more than,$(VIEW_ROUNDTRIP) --lib $(VIEWS_WORK)/zander_hist_ss_bare.lib --flat-slacks $(VIEWS_WORK)/zander_hist_ss_slacks.txt --sdc constraints/zander_hist.sdc --side late --work $(VIEWS_WORK)/roundtrip/bare)
 
 # Layout, netlists and parasitics
 	cp $(VIEWS_CHANNEL)/10_final.gds $(VIEWS_OUT)/hist_channel/hist_channel.gds

@@ -33,18 +33,18 @@ def read_slacks(path):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
-            if len(words) != 9 or words[0] not in ("input", "output") or words[1] not in ("bare", "grade"):
+            if len(words) != 10 or words[0] not in ("input", "output") or words[1] not in ("bare", "grade"):
                 fail("%s line %d unreadable: %s" % (path, number, line.strip()))
-            kind, which, clock_slew, data_slew, port = words[:5]
+            kind, which, clock, clock_slew, data_slew, port = words[:6]
             values = {}
-            for key, text in zip(("max_rise", "max_fall", "min_rise", "min_fall"), words[5:]):
+            for key, text in zip(("max_rise", "max_fall", "min_rise", "min_fall"), words[6:]):
                 values[key] = None if text == "-" else float(text)
             if which == "bare":
-                bare[port] = values
+                bare[clock, port] = values
             else:
                 clock_slews.add(float(clock_slew))
                 data_slews.add(float(data_slew))
-                grade[port, float(clock_slew), float(data_slew)] = values
+                grade[clock, port, float(clock_slew), float(data_slew)] = values
     if not bare or not grade:
         fail("%s holds no bare or no graded slacks" % path)
     return bare, grade, sorted(clock_slews), sorted(data_slews)
@@ -121,7 +121,7 @@ def main():
         fail("%d groups left open at the end of %s" % (len(stack), args.raw))
 
     # Constants that tie the writer's margins to the slacks: the period less the uncertainty for
-    # setup, the hold uncertainty for hold. Every pin must give the same one.
+    # setup, the hold uncertainty for hold. Every pin of one clock must give the same one.
     def table_text(table):
         return "\n".join(lines[table["start"]:table["end"] + 1])
 
@@ -132,27 +132,31 @@ def main():
             fail("%s of %s is not scalar" % (table["kind"], table["start"] + 1))
         return parse_values(match.group(1))[0]
 
-    setup_constants = []
-    hold_constants = []
+    setup_constants = {}
+    hold_constants = {}
     checks = []
     outputs = []
     for group in groups:
         kind = group.get("timing_type", "combinational")
+        if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            continue
+        if "related_pin" not in group:
+            fail("timing group of %s at line %d has no related pin" % (group["pin"], group["start"] + 1))
+        clock = group["related_pin"]
         if kind in ("setup_rising", "hold_rising"):
             checks.append(group)
             side = "max" if kind == "setup_rising" else "min"
             for table in group["tables"]:
                 rf = "rise" if table["kind"] == "rise_constraint" else "fall"
-                slack = bare.get(group["pin"], {}).get("%s_%s" % (side, rf))
+                slack = bare.get((clock, group["pin"]), {}).get("%s_%s" % (side, rf))
                 if slack is None:
-                    fail("no bare %s slack for %s %s" % (side, group["pin"], rf))
+                    fail("no bare %s slack for %s %s against %s" % (side, group["pin"], rf, clock))
                 margin = scalar(table)
                 constant = margin + slack
-                (setup_constants if side == "max" else hold_constants).append((constant, group["pin"], rf))
+                constants = setup_constants if side == "max" else hold_constants
+                constants.setdefault(clock, []).append((constant, group["pin"], rf))
         elif kind == "rising_edge":
             outputs.append(group)
-        elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
-            continue
         else:
             fail("timing type %s on %s is not handled" % (kind, group["pin"]))
 
@@ -167,19 +171,25 @@ def main():
             fail("%s margins and slacks disagree by %.3f ps (%s %s)" % (name, spread, worst[1], worst[2]))
         return sum(values) / len(values)
 
-    setup_constant = one_constant(setup_constants, "setup")
-    hold_constant = one_constant(hold_constants, "hold")
+    clocks = sorted(set(group["related_pin"] for group in checks + outputs))
+    setup_constant = {}
+    hold_constant = {}
+    for clock in clocks:
+        setup_constant[clock] = one_constant(setup_constants.get(clock, []), "%s setup" % clock)
+        hold_constant[clock] = one_constant(hold_constants.get(clock, []), "%s hold" % clock)
 
     # Rewritten tables
     replacements = {}
-    report = ["view liberty: %s from %s" % (args.out, args.raw),
-              "setup constant %.2f ps (period less setup uncertainty), hold constant %.2f ps (less hold uncertainty)"
-              % (setup_constant, hold_constant),
-              "grade cell derates early %.2f late %.2f; clock-to-output arcs hold the %s arrival; guard %.1f ps"
+    report = ["view liberty: %s from %s" % (args.out, args.raw)]
+    for clock in clocks:
+        report.append("%s: setup constant %.2f ps (period less setup uncertainty), hold constant %.2f ps "
+                      "(less hold uncertainty)" % (clock, setup_constant[clock], hold_constant[clock]))
+    report += ["grade cell derates early %.2f late %.2f; clock-to-output arcs hold the %s arrival; guard %.1f ps"
               % (factors["early"], factors["late"], args.side, args.guard),
               "clock slews %s ps, data slews %s ps" % (number_list(clock_slews), number_list(data_slews)),
               "", "# pin arc rf bare_ps rewritten_ps_at_grid_corners"]
     for group in checks:
+        clock = group["related_pin"]
         setup = group["timing_type"] == "setup_rising"
         side = "max" if setup else "min"
         for table in group["tables"]:
@@ -188,10 +198,11 @@ def main():
             for clock_slew in clock_slews:
                 row = []
                 for data_slew in data_slews:
-                    values = grade.get((group["pin"], clock_slew, data_slew))
+                    values = grade.get((clock, group["pin"], clock_slew, data_slew))
                     if values is None or values["%s_%s" % (side, rf)] is None:
-                        fail("no graded %s slack for %s %s at %g/%g" % (side, group["pin"], rf, clock_slew, data_slew))
-                    constant = setup_constant if setup else hold_constant
+                        fail("no graded %s slack for %s %s against %s at %g/%g"
+                             % (side, group["pin"], rf, clock, clock_slew, data_slew))
+                    constant = setup_constant[clock] if setup else hold_constant[clock]
                     row.append(constant - values["%s_%s" % (side, rf)] + args.guard)
                 rows.append(row)
             indent = re.match(r"\s*", lines[table["start"]]).group(0)
@@ -209,6 +220,7 @@ def main():
     templates = {}
     for group in outputs:
         pin = group["pin"]
+        clock = group["related_pin"]
         for table in group["tables"]:
             rf = "rise" if table["kind"] in ("cell_rise", "rise_transition") else "fall"
             text = table_text(table)
@@ -223,19 +235,19 @@ def main():
             rows = []
             for clock_slew in clock_slews:
                 if table["kind"].startswith("cell_"):
-                    bare_slack = bare.get(pin, {}).get("max_" + rf)
-                    values = grade.get((pin, clock_slew, data_slews[0]))
+                    bare_slack = bare.get((clock, pin), {}).get("max_" + rf)
+                    values = grade.get((clock, pin, clock_slew, data_slews[0]))
                     if bare_slack is None or values is None:
-                        fail("no slacks for output %s %s" % (pin, rf))
-                    arrival_bare = setup_constant - bare_slack
+                        fail("no slacks for output %s %s against %s" % (pin, rf, clock))
+                    arrival_bare = setup_constant[clock] - bare_slack
                     if args.side == "late":
                         if values["max_" + rf] is None:
                             fail("no graded setup slack for output %s %s" % (pin, rf))
-                        target = (setup_constant - values["max_" + rf] + args.guard) / factors["late"]
+                        target = (setup_constant[clock] - values["max_" + rf] + args.guard) / factors["late"]
                     else:
                         if values["min_" + rf] is None:
                             fail("no graded hold slack for output %s %s" % (pin, rf))
-                        target = (values["min_" + rf] - hold_constant - args.guard) / factors["early"]
+                        target = (values["min_" + rf] - hold_constant[clock] - args.guard) / factors["early"]
                     shift = target - arrival_bare
                     rows.append([value + shift for value in bare_values])
                 else:
@@ -306,7 +318,7 @@ def main():
                   (sum(len(group["tables"]) for group in checks), sum(len(group["tables"]) for group in outputs)))
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
-    print("\n".join(report[:5]))
+    print("\n".join(report[:report.index("")]))
 
 
 if __name__ == "__main__":

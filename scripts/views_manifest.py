@@ -153,12 +153,17 @@ def main():
     for level, run, odb in (("hist_channel", channel, inputs["channel_odb"]),
                             ("zander_hist", top, inputs["top_odb"])):
         views = [("%s/%s.lef" % (level, level), "LEF abstract", "-", "hist_channel.lef")]
-        kind = "Liberty timing model, grade inside" if level == "hist_channel" else "Liberty timing model, no derates"
+        kind = "Liberty timing model, grade inside"
         views += [("%s/%s_%s.lib" % (level, level, corner.lower()), kind, corner,
                    "hist_channel_%s.lib" % corner.lower()) for corner in CORNERS]
         for file, kind, corner, name in views:
             if level == "zander_hist":
-                checked = "nothing: no run reads the top's own views"
+                if name.endswith(".lef"):
+                    checked = "nothing: no run reads the top's own LEF"
+                else:
+                    checked = ("no run reads the top's own Liberty; make views timed it in a one-cell wrapper and "
+                               "held its port slacks to the top's own, less the rewrite's guard "
+                               "(scripts/view_roundtrip.py)")
                 if not judged["channel_in_top"] and not name.endswith(".lef"):
                     checked += "; written on the channel views above, not on the channel in the top's GDS"
             elif view_hash(file) != top.input_hash(name):

@@ -40,7 +40,15 @@ read_liberty $::env(VIEW_GRADE_LIB)
 
 # Constraints for the view
 # The driving cell on core_clk would be counted into every arc, and case analysis would drop
-# the scan arcs, so both are left out of a run-time copy of the level's func constraints.
+# the scan arcs, so both are left out of a run-time copy of the level's func constraints. The
+# top's port delays and delay bounds are left out too. The delays hang on reference pins, which
+# the sign-off SDC helper can't replace on a port of both clocks (scan_en), and the port slacks
+# below set their own and time each clock alone. The model writer ignores the bound on
+# core_rst_n, so its setup slack is taken as a plain core_clk input's to match.
+set dropped {set_driving_cell|set_case_analysis}
+if {$level eq "zander_hist"} {
+  append dropped {|set_input_delay|set_output_delay|set_max_delay}
+}
 set source_file [open constraints/$level.sdc]
 set view_sdc $work/${level}_view_[string tolower $corner].sdc
 set copy_file [open $view_sdc w]
@@ -50,7 +58,7 @@ while {[gets $source_file line] >= 0} {
   if {![info complete $command]} {
     continue
   }
-  if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $command]} {
+  if {![regexp "^\\s*($dropped)\\M" $command]} {
     puts -nonewline $copy_file $command
   }
   set command ""
@@ -96,19 +104,15 @@ write_spef $spef_file
 read_spef $spef_file
 
 # Timing view
-# The channel's view is rewritten with the grade inside, as the top's own flow reads it. The top's
-# view is handed over as the model writer gives it, without the grade (see the integration notes).
+# The model writer drops the grade, so each view is rewritten from the port slacks with the grade
+# set, as the top's own flow reads the channel's and a die would read the top's.
 set lib_name ${level}_[string tolower $corner]
-if {$level eq "hist_channel"} {
-  write_timing_model -library_name $lib_name $work/${lib_name}_bare.lib
-  source flow/common/view_arcs.tcl
-  view_arc_slacks core_clk constraints/grade.sdc {5 25 50} {5 30 80} $work/${lib_name}_slacks.txt
-  exec python3 scripts/view_liberty.py --raw $work/${lib_name}_bare.lib --slacks $work/${lib_name}_slacks.txt \
-    --grade constraints/grade.sdc --side [expr {$corner eq "FF" ? "early" : "late"}] \
-    --out $out/$lib_name.lib --report $work/${lib_name}_rewrite.txt >@stdout 2>@stderr
-} else {
-  write_timing_model -library_name $lib_name $out/$lib_name.lib
-}
+write_timing_model -library_name $lib_name $work/${lib_name}_bare.lib
+source flow/common/view_arcs.tcl
+view_arc_slacks $work/${lib_name}_bare.lib constraints/grade.sdc {5 25 50} {5 30 80} $work/${lib_name}_slacks.txt
+exec python3 scripts/view_liberty.py --raw $work/${lib_name}_bare.lib --slacks $work/${lib_name}_slacks.txt \
+  --grade constraints/grade.sdc --side [expr {$corner eq "FF" ? "early" : "late"}] \
+  --out $out/$lib_name.lib --report $work/${lib_name}_rewrite.txt >@stdout 2>@stderr
 
 # Abstract, once
 if {$corner eq "SS" && $level ne "zander_hist"} {

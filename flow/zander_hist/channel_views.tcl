@@ -96,7 +96,7 @@ file mkdir $bare_dir
 write_timing_model -library_name $lib_name $bare_dir/$lib_name.lib
 
 source flow/common/view_arcs.tcl
-view_arc_slacks core_clk constraints/grade.sdc {5 25 50} {5 30 80} $bare_dir/${lib_name}_slacks.txt
+view_arc_slacks $bare_dir/$lib_name.lib constraints/grade.sdc {5 25 50} {5 30 80} $bare_dir/${lib_name}_slacks.txt
 exec python3 scripts/view_liberty.py --raw $bare_dir/$lib_name.lib --slacks $bare_dir/${lib_name}_slacks.txt \
   --grade constraints/grade.sdc --side [expr {$corner eq "FF" ? "early" : "late"}] \
   --out $views_dir/$lib_name.lib --report $bare_dir/${lib_name}_rewrite.txt >@stdout 2>@stderr
