@@ -540,7 +540,8 @@ its SHA-256.
      - SS, TT, FF
      - The channel's by the top's timing, which reads them, and by flat
        timing, which compares them with the channel's netlist and SPEF at
-       every pin group of the eight copies. The top's by nothing.
+       every pin group of the eight copies. The top's by a timing run of
+       each view in a one-cell wrapper, against the top's own port slacks.
    * - Netlist with scan
      - ``LEVEL.v``, the flow's final netlist
      - 
@@ -573,9 +574,10 @@ without case analysis, so the scan arcs are kept.
 OpenROAD's model writer sets the constraints' derates aside and takes every
 port at zero transition, so its channel view lost the grade on the paths
 inside the channel (the setup arcs of ``stat_sel`` were 40 to 49 ps short
-at SS). The channel's views are therefore rewritten after the writer from
-the channel's port slacks with the grade set
-(``flow/common/view_arcs.tcl``, ``scripts/view_liberty.py``):
+at SS). Each level's views are therefore rewritten after the writer from
+the level's port slacks with the grade set
+(``flow/common/view_arcs.tcl``, ``scripts/view_liberty.py``), each clock
+on its own ports:
 
 - Setup and hold arcs are tables over the transition at the clock pin (5,
   25 and 50 ps) and at the data pin (5, 30 and 80 ps), and hold the
@@ -584,7 +586,7 @@ the channel's port slacks with the grade set
   transition. At SS and TT they hold the latest arrival with the grade, at
   FF the earliest, each divided by the cell derate that the die applies to
   them (1.10 late, 0.95 early).
-- Every rewritten arc carries 1 ps more on its pessimistic side, for the
+- Every rewritten arc carries 3 ps more on its pessimistic side, for the
   tables' interpolation.
 
 The die therefore applies the grade to the channel exactly as to any other
@@ -669,13 +671,18 @@ timing. Channel 0's scan inputs and channel 7's scan outputs have no
 register path, since their worst paths start or end at the top's scan
 ports.
 
-The top's own views are written as the writer gives them, without the
-grade. Its check arcs are short by the grade of the paths inside the top
-(the late derate on the data path and the early one on the clock) and its
-clock-to-output arcs are at zero transition on the clock pin. The die
-must allow for that, or treat the top's views as estimates until they get
-the same rewrite (the top's two clocks and its reset constraint need a
-version of the rewrite that has not been written).
+The top's views get the same rewrite, with ``core_clk`` and ``HCLK`` on
+their own ports. ``scan_en`` has arcs to both clocks, and ``core_rst_n``
+has a setup arc only, taken as a plain ``core_clk`` input, since the
+writer ignores its one-period bound. No run reads the top's views, so
+``make views`` times each in a one-cell wrapper with the grade and holds
+its port slacks to the top's own. In run 29 every check arc, and the
+clock-to-output arcs on the side that each view holds, read the top's
+slack less the 3 ps guard (8,172 slacks a corner). The other side of the
+clock-to-output arcs is optimistic by 7.7 to 21.6 ps for hold at SS and
+by 7.0 to 14.3 ps for setup at FF, as on the channel. Release 1.2's own
+view files were written before this rewrite and are bare. The rewritten
+ones come with the next ``make views``.
 
 We hand over the sign-off's effective SDCs rather than the committed
 constraint files, because the committed files source the sign-off command's
@@ -721,7 +728,8 @@ Open items
    * - Views
      - ``make views`` on run 27's databases: see doc/release.rst, section
        Release 1.2. The channel's Liberty views are judged against flat
-       timing (table above). The top's own Liberty views are still
-       written without the grade, and nothing reads the top's LEF.
+       timing (table above). Release 1.2's top Liberty views are bare.
+       The rewrite with the grade (run 29) comes with the next ``make
+       views``. Nothing reads the top's LEF.
    * - Bump sites
      - Assumed, not yet confirmed by the die's bump map.

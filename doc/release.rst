@@ -105,7 +105,8 @@ Known weaknesses of release 1.2
   the SS view's clock-to-output arcs are optimistic for hold at SS and the
   FF view's for setup at FF (figures in the integration notes). Neither
   check binds there.
-- The top's own Liberty views are still written bare, without the grade.
+- The top's own Liberty views of this release are bare, without the grade
+  (the rewrite that gives them the grade came after it, run 29).
 - ``runs/signoff.csv`` holds run 25's top figures; release 1.2 made no
   ``--record`` run.
 - The further weaknesses of the README's list stand.
