@@ -654,6 +654,24 @@ Findings
        compare of S13, a register reset that the stretched core reset
        makes invisible, and two readout registers reloaded with the same
        value before they are read).
+   * - S26
+     - Found by reading the hand-off list: the top's own Liberty views were
+       written bare, so a die timing against them would be optimistic by
+       the grade of the paths inside the top, as the channel's were before
+       S21. The rewrite knew one clock, and the top has two.
+     - medium
+     - The rewrite takes each related pin of the raw view as a clock and
+       times its ports alone, with the other clock set false, and keeps a
+       setup and a hold constant per clock. The top's view constraints
+       leave out its port delays, whose reference pins the sign-off SDC
+       helper can't replace on ``scan_en``, and the bound on
+       ``core_rst_n``, which the writer ignores. ``make views`` times each
+       view in a one-cell wrapper and holds its slacks to the level's own.
+     - roundtrip check in ``make views``, with its failure on the bare view
+     - Run 29, on run 27's top rebuilt in run 28: 8,172 slacks a corner at
+       exactly -3.00 ps, the bare SS view failed, and the channel's views
+       came out byte for byte as before. Release 1.2's files are still
+       bare: open until a ``make views`` after commit ``52a23ce``.
 
 Review of the clock tree
 ------------------------

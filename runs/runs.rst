@@ -321,3 +321,14 @@ standard-cell area without taps and fill.
      - 0
      - 0 markers after the ECO's detailed route
      -
+   * - `29 <29_top_views.rst>`_
+     - ``52a23ce`` on run 27's top database rebuilt in run 28
+     - top's Liberty views
+     - views with the grade at SS, TT and FF; roundtrip check PASS at each
+       corner (8,172 slacks at -3.00 ps), FAIL on the bare view
+     -
+     -
+     -
+     -
+     -
+     -
