@@ -4,7 +4,7 @@ Design review
 The plan of Zander-HIST was read against the requirements before design
 work, and each finding below came with a failing case, worked step by
 step. A second reading of the plan added cases S1 to S5, and the models and
-runs since added S6 to S13. The table keeps the case, its
+runs since added S6 to S26. The table keeps the case, its
 severity, what we changed, the test or run that covers it, and whether that
 cover has run and passed. Run numbers refer to the records in ``runs/``.
 
@@ -106,7 +106,9 @@ Findings
      - The grade set-up script writes a run-time macro Liberty without
        internal and leakage power, used at both levels.
      - ``power/instances.tsv`` of a sign-off run
-     - Not run yet.
+     - Channel sign-off in run 28's rebuild of release 1.2: each register
+       file has no internal or leakage power in ``power/instances.tsv``,
+       and the macro power is 24.01 mW for the eight, 3.00 mW each: closed.
    * - R11
      - Top registers clocked at about 250 ps fed channel registers clocked at
        about 450 ps, failing skew and hold on the 128 lane bits.
@@ -114,8 +116,9 @@ Findings
      - Top registers that talk to channels are balanced to the channels'
        register arrival, from the channel's timing model.
      - flat timing and skew scripts over both levels
-     - Balanced in clock tree run 07 (469 to 549 ps against 486 to 538 ps);
-       flat timing not run yet.
+     - Balanced in clock tree run 07 (469 to 549 ps against 486 to 538 ps).
+       Flat timing of run 27: setup +15.0 ps, hold +5.1 ps, skew 93.5 ps:
+       closed.
    * - R12
      - The plan's 0.95 early derate on the typical-only macro failed the
        constraint check.
@@ -149,8 +152,9 @@ Findings
        at 3 mW each included), because the channel's timing view carries no
        power tables.
      - top sign-off run, note "each hist_channel counts with ..." of the
-       ``power`` check and the ``ir`` check (not yet run)
-     - Not run yet.
+       ``power`` check and the ``ir`` check
+     - Top sign-off of run 27: 287.34 mW with the eight channels, ``ir``
+       passed at 1.13% with them: closed.
    * - S3
      - The emitter's normal first beat after a reset (dwell end, shot with
        ``ts_seq`` 0, hit) was dropped with the rule "up to and including the
@@ -167,10 +171,11 @@ Findings
      - high
      - Partly adopted. The sign-off tool keeps registers on port paths
        within 5% of the period of their mean clock arrival, so the output
-       register can be at most about 47 ps early. It sits 40 ps before the
-       mean (about 469 ps).
+       register can be at most about 47 ps early. It is aimed 15 ps ahead
+       of the mean.
      - top clock tree run 07 and the routed top's timing
-     - Clock tree run 07 only (estimated wires); the routed top has not run.
+     - Run 27's routed top: setup +15.0 ps at SS in sign-off, both modes:
+       closed.
    * - S5
      - A core reset alone reloaded the staging registers, activating a seed
        that was written but never applied.
@@ -215,7 +220,7 @@ Findings
      - Core M5 straps 2.7 um apart, so that a pocket keeps three or four of
        each rail.
      - sign-off ``ir`` check of the channel
-     - Passed at 0.48% (run 09).
+     - Passed at 0.48% (run 09); 0.644% on VDD in run 27's channel.
    * - S9
      - Found by the top's placement on the taller die: one core reset
        register drove the whole 600 um east column, and each collision
@@ -450,7 +455,7 @@ Findings
      - sign-off ``slack`` check, routed timing at FF
      - Closed for the top's own timing in run 21: +4.8 ps at FF in the
        top's routed timing and in sign-off (both modes), setup +0.7 ps,
-       no routing marker. Flat timing still misses on other paths (S19).
+       no routing marker. Flat timing has passed since run 22 (S19).
    * - S18
      - Found by run 20's top clock check: the trunk share on M6-M7 is 89.5%
        (4,703 of 5,257 um), under the 90% target. Of the 554 um off those
@@ -500,14 +505,11 @@ Findings
        views puts at +4.8 ps (flat minus views -5.9 ps; run 20 had the same
        -2.3 ps).
      - medium
-     - The routing ECO now holds a channel's input pins to 16 ps on the
-       views instead of 5 ps (commit after run 21; the views put channel
-       0's scan inputs 7.5 to 9.7 ps above flat timing). Why the views
-       are optimistic there is reasoning that no probe has confirmed yet:
-       the channel's views carry no derate, while flat timing
-       applies the grade's late derate to the capture clock inside the
-       channel, so the views are optimistic for hold at the channel's
-       input pins.
+     - From run 22 to release 1.1 the routing ECO held a channel's input
+       pins to 16 ps on the views instead of 5 ps (the views put channel
+       0's scan inputs 7.5 to 9.7 ps above flat timing). The cause, views
+       without the grade, was found in S21, and since release 1.2 the
+       target is back to 5 ps on the views with the grade.
      - flat timing at FF
      - Closed in run 22 (clean checkout at ``29d8cec``): the ECO delayed
        the eight scan inputs of channel 0 with 10 BUFx2 (and 139 register
@@ -579,10 +581,9 @@ Findings
        pins is back to the top's 5 ps. The die's use of the views is in the
        integration notes.
      - flat timing's pin group table at SS and FF
-     - See the run record of release 1.2. Run 26 (guard 1 ps): 44.7 ps
-       became 0.7 to 1.4 ps on ``statistics_in``; every input group stood
-       1.0 to 1.5 ps optimistic at SS setup and records 0.8 ps, so the
-       guard went to 3 ps.
+     - See the run record of release 1.2. Run 26 (guard 1 ps): every
+       input group stood 1.0 to 1.5 ps optimistic at SS setup and records
+       0.8 ps, so the guard went to 3 ps.
    * - S22
      - Found by reading the sign-off ``drc`` reports of release 1.1: the
        check runs the deck on a draw of the die's 10 um windows that
@@ -838,7 +839,8 @@ passing in the ECO's sign-off bench (16 of 16, coverage PASS).
        ``applied_enable`` net, with a crossing entry of their own.
      - bench run ``apply`` (held writes, the second APPLY wins); sign-off
        ``crossings`` of the ECO'd top
-     - Bench passes; crossings not yet run
+     - Bench passes; sign-off ``crossings`` of the ECO'd top passed in
+       run 28 (9 of 9 items)
    * - E2
      - ``HRESETn`` alone in mid-traffic with channel 3 disabled: does
        channel 3 come back?

@@ -455,14 +455,14 @@ die keeps what the two levels leave.
      - Static drop, VDD / VSS (%)
      - Share (%)
    * - ``hist_channel``, each
-     - 35.35 (runs 22 and 25)
+     - 35.35 (runs 22 to 27)
      - 50.5
-     - 0.644 / 0.373 (runs 22 and 25)
+     - 0.644 / 0.373 (runs 22 to 27)
      - 1.0
    * - ``zander_hist``, channels included
-     - 287.3 (runs 22 and 25)
+     - 287.3 (runs 22 to 27)
      - 410
-     - 1.132 / 1.111 (runs 22 and 25)
+     - 1.132 / 1.111 (runs 22 and 25), 1.13 on VDD in run 27
      - 1.5
    * - Left for the die
      - 
@@ -474,7 +474,7 @@ The drops are the sign-off runs' worst figures. The top's lie at channel
 supply pins, so the sum of the two levels' worst figures is an upper bound.
 The project's drop-share check, which feeds the channel at its own pins and
 reads the top's drop at the channel pins, gives 1.050% on VDD and 0.769% on
-VSS summed (runs 22 and 25).
+VSS summed (runs 22 to 27).
 
 Power is taken on the bench's workload run at TT, the register file
 counted at 3 mW a macro.

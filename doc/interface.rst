@@ -147,7 +147,12 @@ Top ports
      - 64
      - east
      - Record
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - west
+     - Level with channel 0's own scan inputs. See `Test ports`_
+   * - ``scan_en``, ``test_mode``, ``scan_in[9:8]``, ``scan_out``
      - 
      - 
      - south

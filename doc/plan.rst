@@ -628,7 +628,11 @@ staging gate's enable and data, 16 read terms, 8 applied data gates, 16
 load-mux gates, 16 take gates with their inverters, 8 ``rate_load``
 inverters and 23 repeaters (19 on the applied feeds, 2 on the gate
 enable, 1 on the ``rate_load`` feed and 1 on ``HRESETn``), 126 cells in
-all. The new flops join chains 8 and 9 ahead of an
+all, as run 28 built them. The stage has since gained hold delay buffers
+on the scan hops and the deep ``HWDATA`` and reset taps, a buffer on the
+``rate_load`` tap and a repeater beside each applied flop, 138 cells on
+global routes. The goals above are not yet derived again for that mix,
+so ``cells_added`` would fail at 138. The new flops join chains 8 and 9 ahead of an
 existing flop beside them (stage 1's shares stage 0's place), so 10 scan
 hops change instead of 24.
 

@@ -203,7 +203,7 @@ Seeds 8 and 9 found no marker, so the rule of two clean seeds in a row
 holds. On the top, a seed reads 255 windows and takes about 22 minutes of
 the whole machine (35 minutes at 12 threads beside the other runs in the
 sign-off). Its sign-off and ``--release`` runs drew the same 255 windows,
-and seeds 2 and 3 ran after them (seed 3 as seed 2) (``--out build/drc_seeds/zander_hist_2``,
+and seeds 2 and 3 ran after them, each into its own folder (``--out build/drc_seeds/zander_hist_N``,
 -j 14, PASS; it saw 17 rules that stock blocks break, one more than the
 sign-off run's draw, which the check does not judge):
 
