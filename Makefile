@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 export TMPDIR = /tmp
 
-.PHONY: all grade channel channel-synth channel-sweep channel-report ci-channel \
+.PHONY: all grade channel channel-synth channel-sweep channel-report ci-channel check-floorplan-selftest \
 	check-floorplan early-channel FORCE
 .DELETE_ON_ERROR:
 
@@ -95,6 +95,19 @@ ci-channel: $(CHANNEL)/stages/5_global_place.odb
 check-floorplan: $(CHANNEL)/stages/6_detail_place.odb
 	$(CHANNEL_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_ODB=$(CHANNEL)/stages/6_detail_place.odb FLOORPLAN_ODB=$(CHANNEL)/stages/2_floorplan.odb
+
+# Selftest: bank B of the first pocket turned to face east like bank A
+CHECK_FLOORPLAN_SELFTEST := $(CHANNEL)/selftest/floorplan
+
+check-floorplan-selftest: $(CHANNEL)/stages/6_detail_place.odb
+	rm -rf $(CHECK_FLOORPLAN_SELFTEST)
+	mkdir -p $(CHECK_FLOORPLAN_SELFTEST)
+	printf '%s\n' 'read_db $<' \
+	  'set bank [lindex [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$$inst getName}] {\[0\\?\].*bank_?b}] 0]' \
+	  'set inst [[ord::get_db_block] findInst $$bank]' '$$inst setPlacementStatus PLACED' '$$inst setOrient MY' \
+	  'write_db $(CHECK_FLOORPLAN_SELFTEST)/flipped.odb' > $(CHECK_FLOORPLAN_SELFTEST)/flip.tcl
+	openroad -no_init -no_splash -exit $(CHECK_FLOORPLAN_SELFTEST)/flip.tcl > $(CHECK_FLOORPLAN_SELFTEST)/flip.log 2>&1
+	$(call expect_failure,floorplan check on a flipped bank,$(CHECK_FLOORPLAN_SELFTEST)/flipped.log,is MY. not R0,$(CHANNEL_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_selftest CHECK_ODB=$(CHECK_FLOORPLAN_SELFTEST)/flipped.odb FLOORPLAN_ODB=$(CHANNEL)/stages/2_floorplan.odb)
 
 early-channel: $(CHANNEL)/stages/6_detail_place.odb
 	signoff run signoff/hist_channel.toml --early $< --out build/signoff_early/hist_channel -j 6

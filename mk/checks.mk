@@ -124,6 +124,16 @@ checks-top-selftest:
 	$(call expect_failure,chain across clocks,$(CHECKS_TOP_SELFTEST)/crossing.log,mixes clocks HCLK and core_clk,$(PYTHON) scripts/sim_scan_shift.py crossing $(CHECKS_TOP_SELFTEST)/crossing.v --out $(CHECKS_TOP_SELFTEST)/crossing)
 	@grep -q 'ends on capture_reg' $(CHECKS_TOP_SELFTEST)/crossing.log || { echo "selftest FAIL: chain end on a crossing not reported"; exit 1; }
 
+# A scan flop whose SI was never stitched, which the netlist writer leaves out, and a latch
+	printf '%s\n' 'module loose (core_clk, scan_en, scan_in, scan_out, d, q);' \
+	  '  input core_clk, scan_en, d;' '  input [0:0] scan_in;' '  output [0:0] scan_out;' '  output [1:0] q;' \
+	  '  SDFHx1_ASAP7_75t_L chained_reg (.CLK(core_clk), .D(d), .SE(scan_en), .SI(scan_in[0]), .QN(scan_out[0]));' \
+	  '  SDFHx1_ASAP7_75t_L loose_reg (.CLK(core_clk), .D(d), .SE(scan_en), .QN(q[0]));' \
+	  '  DHLx1_ASAP7_75t_L plain_latch (.CLK(core_clk), .D(d), .Q(q[1]));' \
+	  'endmodule' > $(CHECKS_TOP_SELFTEST)/loose.v
+	$(call expect_failure,scan flop without a scan input,$(CHECKS_TOP_SELFTEST)/loose.log,1 scan flops have no scan input connected,$(PYTHON) scripts/sim_scan_shift.py loose $(CHECKS_TOP_SELFTEST)/loose.v --out $(CHECKS_TOP_SELFTEST)/loose)
+	@grep -q 'flops or latches have no scan input, for example plain_latch' $(CHECKS_TOP_SELFTEST)/loose.log || { echo "selftest FAIL: latch without a scan input not reported"; exit 1; }
+
 # Floorplan: channel 3 moved 5 um south, and the channel's core cut to its southern half
 	SELFTEST_OUT=$(CHECKS_TOP_SELFTEST) SELFTEST_TOP_ODB=$(CHECKS_TOP_PLACED) SELFTEST_CHANNEL_ODB=$(CHECKS_ODB) \
 	  openroad -no_init -threads 1 -exit scripts/top_floorplan_selftest.tcl > $(CHECKS_TOP_SELFTEST)/broken_floorplan.log 2>&1

@@ -13,7 +13,7 @@ scan-enable-timing: $(SCAN_ENABLE_INPUTS) | grade
 	  --channel-netlist $(CHANNEL_FINAL_V) --channel-spef $(CHANNEL_FINAL_SPEF) --out $(SCAN_ENABLE)
 
 # A top netlist in which channel 3's scan_en pin is tied low, so that none of that copy's scan
-# flops and clock gates is reached.
+# flops and clock gates is reached, and the real netlist against a settling limit it must break.
 scan-enable-timing-selftest: $(SCAN_ENABLE_INPUTS) | grade
 	rm -rf $(SCAN_ENABLE_SELFTEST)
 	mkdir -p $(SCAN_ENABLE_SELFTEST)
@@ -21,4 +21,5 @@ scan-enable-timing-selftest: $(SCAN_ENABLE_INPUTS) | grade
 	  $(TOP_FINAL_V) > $(SCAN_ENABLE_SELFTEST)/channel_3_cut.v
 	! cmp -s $(TOP_FINAL_V) $(SCAN_ENABLE_SELFTEST)/channel_3_cut.v
 	$(call expect_failure,scan enable timing with channel 3 cut off scan_en,$(SCAN_ENABLE_SELFTEST)/channel_3_cut.log,SE pins unreached by scan_en (.* in gen_channel\[3\]\.u_channel),FLOW_HOME=$(FLOW_HOME) $(SCAN_ENABLE_TIMING) --top-netlist $(SCAN_ENABLE_SELFTEST)/channel_3_cut.v --top-spef $(TOP_FINAL_SPEF_SS) --channel-netlist $(CHANNEL_FINAL_V) --channel-spef $(CHANNEL_FINAL_SPEF) --out $(SCAN_ENABLE_SELFTEST)/channel_3_cut)
-	@echo "PASS: scan enable timing failed on a channel copy cut off scan_en"
+	$(call expect_failure,scan enable timing against a 1000 ps settling limit,$(SCAN_ENABLE_SELFTEST)/short_limit.log,scan_en settles in,FLOW_HOME=$(FLOW_HOME) $(SCAN_ENABLE_TIMING) --max-settling 1000 --top-netlist $(TOP_FINAL_V) --top-spef $(TOP_FINAL_SPEF_SS) --channel-netlist $(CHANNEL_FINAL_V) --channel-spef $(CHANNEL_FINAL_SPEF) --out $(SCAN_ENABLE_SELFTEST)/short_limit)
+	@echo "PASS: scan enable timing failed on a channel copy cut off scan_en and against a short settling limit"

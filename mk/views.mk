@@ -86,3 +86,14 @@ views:
 
 # Manifest
 	$(VIEWS_MANIFEST)
+
+# Manifest selftest: a failed sign-off run is refused
+.PHONY: views-selftest
+VIEWS_SELFTEST := build/views_selftest
+
+views-selftest:
+	rm -rf $(VIEWS_SELFTEST)
+	mkdir -p $(VIEWS_SELFTEST)/channel $(VIEWS_SELFTEST)/top
+	echo '{"top": "hist_channel", "verdict": "FAIL", "checks": {}, "inputs": {}}' > $(VIEWS_SELFTEST)/channel/report.json
+	echo '{"top": "zander_hist", "verdict": "PASS", "checks": {}, "inputs": {}}' > $(VIEWS_SELFTEST)/top/report.json
+	$(call expect_failure,views manifest on a failed channel run,$(VIEWS_SELFTEST)/failed_run.log,ended SIGNOFF FAIL,$(PYTHON) scripts/views_manifest.py --out $(VIEWS_SELFTEST)/views --channel-stages $(VIEWS_CHANNEL) --top-stages $(VIEWS_TOP) --signoff-channel $(VIEWS_SELFTEST)/channel --signoff-top $(VIEWS_SELFTEST)/top --check)

@@ -3,6 +3,7 @@
 set target_utilization 53
 set target_top_layer M6
 set target_chains 8
+set target_pockets 4
 set least_halo {1.0 0.5}
 set west_ports {ts_* rate_* rst_n scan_en scan_in* scan_out*}
 set east_ports {rec_* stat_* ready}
@@ -97,8 +98,15 @@ foreach inst [$block getInsts] {
   }
   dict set banks $hypothesis $bank [[$inst getBBox] xMin]
 }
+if {[dict size $banks] != $target_pockets} {
+  fail "[dict size $banks] pockets with banks, not $target_pockets"
+}
 set previous -1
 foreach hypothesis [lsort -integer [dict keys $banks]] {
+  if {[dict size [dict get $banks $hypothesis]] != 2} {
+    fail "pocket $hypothesis has banks [dict keys [dict get $banks $hypothesis]], not a and b"
+    continue
+  }
   set bank_a [dict get $banks $hypothesis a]
   set bank_b [dict get $banks $hypothesis b]
   if {$bank_a >= $bank_b || $bank_a <= $previous} {
@@ -172,17 +180,25 @@ foreach bterm [$block getBTerms] {
 }
 
 # Signal wires
+# A placed database has none, and then the layers are left to the sign-off routing check.
+set routed_nets 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net isSpecial]} {
     continue
   }
+  incr routed_nets
   foreach shape [$wire getShapes] {
     if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
       fail "net [$net getName] routed above $target_top_layer"
       break
     }
   }
+}
+if {$routed_nets} {
+  puts "signal wires: $routed_nets nets, none above $target_top_layer"
+} else {
+  puts "signal wires: none in this database, so routing layers are not checked here"
 }
 
 # Scan flops

@@ -368,7 +368,10 @@ def main():
     print("session: %.1f minutes" % ((time.time() - started) / 60))
     if problems:
         fail("%d markers could not be judged: %s" % (len(problems), "; ".join(problems[:3])))
-    print("PASS: every marker sorted and judged")
+    real = sum(len(members) for key, members in classes.items() if key[5] == "real")
+    if real:
+        fail("%d markers are real violations" % real)
+    print("PASS: every marker sorted and judged as an artefact of the checker")
 
 
 if __name__ == "__main__":

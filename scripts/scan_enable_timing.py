@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--shift-sdc", default="constraints/zander_hist_shift.sdc")
     parser.add_argument("--out", default="build/analysis/scan_enable")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--max-settling", type=float, default=10000.0,
+                        help="ps that a port may take to settle, one shift period by default")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -146,6 +148,8 @@ def main():
             for pin in sorted(pins, key=lambda pin: -pin[0]):
                 lines.append("    %7.1f %s (%s)" % (pin[0], pin[8], pin[6]))
     lines.append("All %d SE pins of the scan flops and clock gates are reached by scan_en." % enable_pins)
+    late = ["%s settles in %.1f ps (slack %.1f)" % (port, results[port][1][0], results[port][1][1]) for port in PORTS
+            if results[port][1][1] < 0 or results[port][1][0] > args.max_settling]
     lines.append("Slack is 10,000 ps less the setup uncertainty and the settling time.")
     for port in PORTS:
         for offset in summary.get(port + "_offset", []):
@@ -161,6 +165,8 @@ def main():
         handle.write("\n".join(lines))
     print("\n".join(lines[:printed]))
     print("session: %.1f minutes" % minutes)
+    if late:
+        fail("%s, against %.0f ps" % ("; ".join(late), args.max_settling))
     print("PASS: scan_en and test_mode settling measured on every pin they reach")
 
 

@@ -165,7 +165,9 @@ def trace_chains(module):
                 return name
         return None
 
-    scan_flops = {name for name, cell in module["cells"].items() if "SI" in cell["connections"]}
+    # A scan flop whose SI was never stitched has no SI in the netlist at all, so scan flops are
+    # found by cell type, and any other flop or latch is an error.
+    scan_flops = {name for name, cell in module["cells"].items() if cell["type"].startswith("SDF")}
     domains = {name: source(module["cells"][name]["connections"]["CLK"][0], True) for name in scan_flops}
 
     # The first stage of a synchroniser is the wrapper's sync_stage1, or any flop loaded straight
@@ -208,12 +210,16 @@ def trace_chains(module):
                 errors.append(f"chain {index} ends on {flops[-1]}, the first stage of a clock domain crossing")
         chains.append((flops, inverted))
 
+    unstitched = sorted(name for name in scan_flops if "SI" not in module["cells"][name]["connections"])
+    if unstitched:
+        errors.append(f"{len(unstitched)} scan flops have no scan input connected, for example {unstitched[0]}")
     missing = scan_flops - seen
     if missing:
         errors.append(f"{len(missing)} scan flops are on no chain, for example {sorted(missing)[0]}")
-    plain = [name for name, cell in module["cells"].items() if cell["type"].startswith("DFF")]
+    plain = sorted(name for name, cell in module["cells"].items()
+                   if re.match(r"(DFF|ASYNC_DFF|DHL|DLL)", cell["type"]))
     if plain:
-        errors.append(f"{len(plain)} flops have no scan input, for example {plain[0]}")
+        errors.append(f"{len(plain)} flops or latches have no scan input, for example {plain[0]}")
     return chains, domains, len(scan_flops), errors
 
 

@@ -124,6 +124,10 @@ def main():
     # less the guard. The other side of a clock-to-output arc is printed only.
     flat = read_slacks(args.flat_slacks)
     view = read_slacks(view_slacks)
+    if set(flat) != set(view):
+        extra = sorted(set(flat) ^ set(view))
+        fail("%d port rows are in only one of the two slack files, for example %s %s against %s"
+             % (len(extra), extra[0][0], extra[0][4], extra[0][1]))
     held_outputs = ("max_rise", "max_fall") if args.side == "late" else ("min_rise", "min_fall")
     compared = 0
     misses = []

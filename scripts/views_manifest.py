@@ -89,6 +89,11 @@ def main():
 
     channel = Run(args.signoff_channel, "hist_channel")
     top = Run(args.signoff_top, "zander_hist")
+    for run in (channel, top):
+        if run.verdict != "PASS":
+            if not args.provisional:
+                fail("%s ended SIGNOFF %s, and only a passing run's databases are handed over" % (run.folder, run.verdict))
+            print("views: provisional, %s ended SIGNOFF %s" % (run.folder, run.verdict))
     inputs = {
         "channel_odb": os.path.join(args.channel_stages, "10_final.odb"),
         "channel_gds": os.path.join(args.channel_stages, "10_final.gds"),
@@ -237,11 +242,14 @@ def main():
             if file not in listed and file != "MANIFEST.tsv":
                 fail("%s is in the views folder but not in the manifest" % os.path.join(args.out, file))
 
+    unjudged = [row[0] for row in rows if row[7] == "no"]
+    if unjudged and not args.provisional:
+        fail("%d files come from inputs that no sign-off run judged, for example %s" % (len(unjudged), unjudged[0]))
+
     with open(os.path.join(args.out, "MANIFEST.tsv"), "w") as handle:
         handle.write("\t".join(COLUMNS) + "\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
-    unjudged = [row[0] for row in rows if row[7] == "no"]
     print("views: %d files in %s, commit %s; channel %s, top %s"
           % (len(rows), os.path.join(args.out, "MANIFEST.tsv"), commit, channel.label(), top.label()))
     if unjudged:

@@ -229,9 +229,7 @@ zander_hist-bump-sites-selftest: $(TOP_STAGES)/2_floorplan.odb
 	@mkdir -p $(TOP_BUILD)/selftest
 	sed 's/\["M9", 6.0, 30.0\]/["M9", 6.0, 31.0]/' signoff/zander_hist.toml > $(TOP_BUILD)/selftest/moved_bump.toml
 	! cmp -s signoff/zander_hist.toml $(TOP_BUILD)/selftest/moved_bump.toml
-	if $(PYTHON) scripts/bump_sites.py $< --check --config $(TOP_BUILD)/selftest/moved_bump.toml; then \
-	  echo "selftest FAIL: a moved bump site passed"; exit 1; fi
-	@echo "selftest: the bump-site check failed a moved site as expected"
+	$(call expect_failure,bump-site check on a moved site,$(TOP_BUILD)/selftest/moved_bump.log,does not match the die,$(PYTHON) scripts/bump_sites.py $< --check --config $(TOP_BUILD)/selftest/moved_bump.toml)
 
 # Full sign-off run
 zander_hist-signoff: $(TOP_STAGES)/11_final.gds zander_hist-bump-sites

@@ -14,4 +14,7 @@ global_route -allow_congestion
 if {![catch {check_tree_routes clknet_core_*} message]} {
   error "selftest FAIL: the tree route check passed tree nets routed over the channels' own abstract"
 }
+if {![string match "*tree nets detour*" $message]} {
+  error "selftest FAIL: the tree route check stopped for another reason ($message)"
+}
 puts "selftest: the tree route check failed as expected ($message)"
