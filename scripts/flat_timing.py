@@ -159,6 +159,8 @@ def main():
         for label, key in (("worst slack", None), ("into a channel", "path_into_channel"),
                            ("out of a channel", "path_out_of_channel")):
             flat_value = flat_worst if key is None else worst(flat[key])
+            if flat_value is None:
+                failures.append("no path %s at %s" % (label, corner))
             views_value = None
             if views:
                 views_value = float(views["worst"][0]) if key is None else worst(views[key])
@@ -166,7 +168,9 @@ def main():
                                                "%.1f" % views_value if views_value is not None else "-"))
         inside = [worst(values) for key, values in flat.items() if key.startswith("path_inside_")]
         inside = [value for value in inside if value is not None]
-        if inside:
+        if not inside:
+            failures.append("no path inside a channel at %s" % corner)
+        else:
             own = alone.get("slow" if corner == "SS" else "fast")
             own_text = ""
             if own:
@@ -244,6 +248,9 @@ def main():
                             failures.append("pin group %s at %s %s: %s" % (group, corner, kind, untimed))
                     if not timed:
                         lines.append("  %-6s %-6s %-15s %s" % (corner, kind, group, "; ".join(notes)))
+                        if binding:
+                            failures.append("pin group %s has no register path at %s %s in any copy"
+                                            % (group, corner, kind))
                         continue
                     differences = [view - flat for view, flat in timed]
                     lines.append("  %-6s %-6s %-15s %8.1f %8.1f %7.1f to %6.1f%s" % (
