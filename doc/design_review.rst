@@ -594,14 +594,16 @@ Findings
        and ``make drc-coverage`` (``scripts/drc_coverage.py``) counts the
        union of the drawn area and the share of signal wire that it
        holds, and sorts the windows never drawn.
-     - channel: sign-off run, release run and seeds 2 to 9; top: see the
-       run record of release 1.2
+     - channel: sign-off run, release run and seeds 2 to 9; top: the
+       run records of release 1.2 and of run 30
      - Channel closed in run 27: every seed passed, and the union holds
        75.3% of the area and 92.7% of the signal wire; the windows never
        drawn are 24 over the register files and 2 holding 0.3% of the
-       wire. Top open: seeds 2 and 3 passed (union 93.9% of the signal wire),
-       and seed 4 passed on run 27's database rebuilt in run 28; five
-       more seeds are owed, at about 22 minutes of the machine each.
+       wire. Top closed in run 30: seeds 4 to 9 passed on release 1.2's
+       top rebuilt in run 28, and with the sign-off draw the union holds
+       63.7% of the area and 98.3% of the signal wire; the windows never
+       drawn are 442 mostly over channels and 37 holding 0.9% of the
+       wire.
    * - S23
      - Found by the router's own checker on run 24's routing ECO database:
        58 markers (49 on one signal net, 7 corner spacings and 2

@@ -720,8 +720,8 @@ Open items
        ``make signoff`` and in each level's ``--release`` run: setup +15.0
        ps at SS and hold +3.6 ps at FF in the top's sign-off, +15.0 ps and
        +5.1 ps in flat timing; no pin over 100 ps; no routing marker, no
-       DRC on the windows drawn. The top's DRC has had two further seeds of
-       the eight planned.
+       DRC on the windows drawn. The top's DRC has had all eight further
+       seeds, clean (runs 27, 28 and 30).
    * - Top clock check
      - PASS (run 27): trunk share on M6-M7 91.2%, clock transition 41.9
        ps; the sign-off ``clocks`` check passed at every corner.

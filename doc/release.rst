@@ -100,15 +100,16 @@ Known weaknesses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's DRC ran on the windows of its sign-off and ``--release`` runs
-  and two further seeds; six more seeds are owed.
+  and two further seeds. Seeds 4 to 9 ran after the release, all clean
+  (runs 28 and 30).
 - The rewritten channel views hold one table for both checks of an arc:
   the SS view's clock-to-output arcs are optimistic for hold at SS and the
   FF view's for setup at FF (figures in the integration notes). Neither
   check binds there.
 - The top's own Liberty views of this release are bare, without the grade
   (the rewrite that gives them the grade came after it, run 29).
-- ``runs/signoff.csv`` holds run 25's top figures; release 1.2 made no
-  ``--record`` run.
+- The release made no ``--record`` run. ``runs/signoff.csv`` took release
+  1.2's top figures later, from run 30 on the rebuilt top.
 - The further weaknesses of the README's list stand.
 
 Release 1.1
