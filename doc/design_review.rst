@@ -599,10 +599,10 @@ Findings
      - Channel closed in run 27: every seed passed, and the union holds
        75.3% of the area and 92.7% of the signal wire; the windows never
        drawn are 24 over the register files and 2 holding 0.3% of the
-       wire. Top closed in run 30: seeds 4 to 9 passed on release 1.2's
+       wire. Top closed in run 30: seeds 2 to 9 passed on release 1.2's
        top rebuilt in run 28, and with the sign-off draw the union holds
-       63.7% of the area and 98.3% of the signal wire; the windows never
-       drawn are 442 mostly over channels and 37 holding 0.9% of the
+       68.3% of the area and 98.6% of the signal wire; the windows never
+       drawn are 390 mostly over channels and 27 holding 0.7% of the
        wire.
    * - S23
      - Found by the router's own checker on run 24's routing ECO database:

@@ -9,7 +9,9 @@ release 1.2, as run 28 rebuilt it from ``a8f44cd`` into an empty folder
 sign-off configuration and constraints were those of ``3ff0279``, which
 equal release 1.2's. Each seed ran ``signoff run signoff/zander_hist.toml
 --only drc --seed N --out build/drc_seeds/zander_hist_N``, two at a time at
--j 6 to -j 8, about 70 to 80 minutes each. Seed 4 had run in run 28.
+-j 6 to -j 8, about 60 to 80 minutes each. Seed 4 had run in run 28, and
+seeds 2 and 3 ran again here, since release 1.2's window lists were on the
+replaced machine.
 
 Beside the seeds, one full sign-off of that top ran with ``--record`` (-j
 8, 1 h 15 min), so that ``runs/signoff.csv`` holds release 1.2's figures
@@ -20,29 +22,30 @@ DRC
 
 Every seed passed, 3 of 3 items each, with 16 or 17 rules that stock
 blocks break too, which the check does not judge. ``scripts/drc_coverage.py``
-on the sign-off run's draw and seeds 4 to 9:
+on the sign-off run's draw and seeds 2 to 9:
 
 .. code-block:: text
 
    build/signoff/zander_hist                         255          23.7%
-   build/drc_seeds/zander_hist_4                     255          35.1%
-   build/drc_seeds/zander_hist_5                     255          44.1%
-   build/drc_seeds/zander_hist_6                     255          50.6%
-   build/drc_seeds/zander_hist_7                     255          55.5%
-   build/drc_seeds/zander_hist_8                     255          60.0%
-   build/drc_seeds/zander_hist_9                     255          63.7%
+   build/drc_seeds/zander_hist_2                     255          35.5%
+   build/drc_seeds/zander_hist_3                     255          43.5%
+   build/drc_seeds/zander_hist_4                     255          49.3%
+   build/drc_seeds/zander_hist_5                     255          54.7%
+   build/drc_seeds/zander_hist_6                     255          59.0%
+   build/drc_seeds/zander_hist_7                     255          62.3%
+   build/drc_seeds/zander_hist_8                     255          65.7%
+   build/drc_seeds/zander_hist_9                     255          68.3%
 
-   union: 63.7% of the die's area (about 811 of its 1273 windows), holding 98.3% of the signal wire
+   union: 68.3% of the die's area (about 869 of its 1273 windows), holding 98.6% of the signal wire
 
    windows never drawn (less than half of their area in any run):
-     half or more under a block or macro        442 windows,   0.4% of the signal wire
-     no signal wire                              52 windows,   0.0% of the signal wire
-     signal wire                                 37 windows,   0.9% of the signal wire
+     half or more under a block or macro        390 windows,   0.2% of the signal wire
+     no signal wire                              42 windows,   0.0% of the signal wire
+     signal wire                                 27 windows,   0.7% of the signal wire
 
-Seeds 8 and 9 found no marker, so the rule of two clean seeds in a row
-holds. Release 1.2's own union (93.9% of the signal wire over its sign-off
-draw and seeds 2 and 3) was on the replaced machine's window lists, which
-are gone, so seeds 2 and 3 were drawn again on this database to add them.
+The first three rows equal release 1.2's table (23.7%, 35.5% and 43.5%),
+so a seed draws the same windows on the same database. Seeds 8 and 9
+found no marker, so the rule of two clean seeds in a row holds.
 
 Recorded figures
 ----------------

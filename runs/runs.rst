@@ -335,8 +335,8 @@ standard-cell area without taps and fill.
    * - `30 <30_top_drc_seeds.rst>`_
      - ``3ff0279`` configuration on run 27's top database rebuilt in run 28
      - top
-     - DRC seeds 5 to 9 PASS (union with the sign-off draw and seed 4:
-       98.3% of the signal wire); full sign-off with ``--record``: 27
+     - DRC seeds 2, 3 and 5 to 9 PASS (union with the sign-off draw and
+       seed 4: 98.6% of the signal wire); full sign-off with ``--record``: 27
        checks passed, ``levels`` failed on the clone's stale channel run
      - +15.0
      - 0
