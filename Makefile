@@ -120,7 +120,8 @@ early-channel: $(CHANNEL)/stages/6_detail_place.odb
 # checks of run 21 started before the top existed and failed on missing databases.
 SIGNOFF_BUILD_STEPS := channel-backend channel-signoff checks check-floorplan zander_hist-views \
   zander_hist-backend zander_hist-signoff
-SIGNOFF_CHECK_STEPS := check-top-floorplan check-scan-shift-top check-slvt-top flat-timing drop-shares
+SIGNOFF_CHECK_STEPS := check-top-floorplan check-scan-shift-top check-slvt-top flat-timing drop-shares \
+  clock-path-slew
 SIGNOFF_STEPS := $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_CHECK_STEPS)
 
 .PHONY: signoff

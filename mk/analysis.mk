@@ -110,3 +110,26 @@ drc-coverage:
 # A run folder without window layouts must stop the count.
 drc-coverage-selftest:
 	$(call expect_failure,drc coverage on a run without windows,$(ANALYSIS_SELFTEST)/drc_coverage.log,no window GDS,$(DRC_COVERAGE) --odb $(CHANNEL_FINAL_ODB) --runs build/signoff/hist_channel/layout --out $(ANALYSIS_SELFTEST)/drc_coverage)
+
+# Clock path slew
+# Every pin of each level against its SDC's transition limits (50 ps on clock paths), in both
+# modes at SS, TT and FF, on the netlist and parasitics of the level's sign-off run, so
+# channel-signoff and zander_hist-signoff must have run first. The sign-off command's electrical
+# check does not hold clock paths to the SDC's clock path limit; this check stands in for it.
+CLOCK_PATH_SLEW := $(PYTHON) scripts/clock_path_slew.py
+
+.PHONY: clock-path-slew clock-path-slew-selftest
+
+clock-path-slew: | grade
+	status=0; \
+	for level in hist_channel zander_hist; do \
+	  FLOW_HOME=$(FLOW_HOME) $(CLOCK_PATH_SLEW) $$level --out $(ANALYSIS)/clock_path_slew/$$level \
+	    --report $(ANALYSIS)/clock_path_slew/$$level.txt || status=1; \
+	done; \
+	exit $$status
+
+# The channel's clock paths held to 20 ps, below what its tree gives, must fail.
+clock-path-slew-selftest: | grade
+	rm -rf $(ANALYSIS_SELFTEST)/clock_path_slew
+	mkdir -p $(ANALYSIS_SELFTEST)/clock_path_slew
+	$(call expect_failure,clock path slew against a 20 ps clock path limit,$(ANALYSIS_SELFTEST)/clock_path_slew/tight.log,FAIL [0-9]* pins over,FLOW_HOME=$(FLOW_HOME) $(CLOCK_PATH_SLEW) hist_channel --corners SS --tighter 20 --out $(ANALYSIS_SELFTEST)/clock_path_slew/tight)

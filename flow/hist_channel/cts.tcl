@@ -74,7 +74,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The two clock pins of a bank load 50 fF, which left a BUFx8 at 62 ps of slew.
+# Each bank clock pin gets a BUFx16f of its own beside it. The two clock pins of a bank load
+# 50 fF, which left a BUFx8 at 62 ps of slew, and one BUFx16f for both pins 53.1 ps at SS in
+# release 1.2's routed channel, against the 50 ps limit on clock paths.
 set bank_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set bank_index 0
 foreach inst [$block getInsts] {
@@ -112,19 +114,20 @@ foreach inst [$block getInsts] {
   set parent [[$leaf_input getFirstOutput] getInst]
   set feed [[$parent findITerm A] getNet]
 
-  set bank_buffer [odb::dbInst_create $block $bank_buffer_master clkbuf_bank_$bank_index]
-  $bank_buffer setLocation $x $y
-  $bank_buffer setPlacementStatus PLACED
-  [$bank_buffer findITerm A] connect $feed
-  set bank_net [odb::dbNet_create $block clknet_bank_$bank_index]
-  $bank_net setSigType CLOCK
-  [$bank_buffer findITerm Y] connect $bank_net
   foreach iterm $pins {
+    set box [$iterm getBBox]
+    set bank_buffer [odb::dbInst_create $block $bank_buffer_master clkbuf_bank_$bank_index]
+    $bank_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $bank_buffer setPlacementStatus PLACED
+    [$bank_buffer findITerm A] connect $feed
+    set bank_net [odb::dbNet_create $block clknet_bank_$bank_index]
+    $bank_net setSigType CLOCK
+    [$bank_buffer findITerm Y] connect $bank_net
     $iterm connect $bank_net
+    puts [format "bank clock: %s/%s from %s, %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
+      [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+    incr bank_index
   }
-  puts [format "bank clock: %s from %s, %.1f um away" [$inst getName] [$nearest getName] \
-    [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
-  incr bank_index
 }
 
 # Trunk rule

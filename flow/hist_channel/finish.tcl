@@ -25,7 +25,11 @@ foreach line [split [read $handle] \n] {
 close $handle
 set swapped 0
 foreach name [lsort -unique $drivers] {
+  # The timer names a flop of a bus without the escapes that the database keeps in its name.
   set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     error "transition ECO: no instance $name"
   }
