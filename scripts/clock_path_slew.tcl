@@ -75,56 +75,13 @@ if {[info exists ::env(CPS_TIGHTER)] && $::env(CPS_TIGHTER) ne ""} {
   puts "clock path slew: self-test limit $limit ps"
 }
 
-# Clock network pins
-# From each clock's source port through buffers, inverters and clock gates (CLK to GCLK) to the
-# clock pins of registers, register files and channels. Every pin on the way counts: the
-# drivers' outputs and every load's input.
-set network {}
-set queue {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend queue $source
-  }
-}
-if {![llength $queue]} {
+# Clock network pins (flow/common/clock_network.tcl)
+source flow/common/clock_network.tcl
+set seen [clock_network_pins]
+if {![dict size $seen]} {
   fail "no clock source"
 }
-set seen {}
-while {[llength $queue]} {
-  set queue [lassign $queue driver]
-  set name [get_full_name $driver]
-  if {[dict exists $seen $name]} {
-    continue
-  }
-  dict set seen $name 1
-  lappend network $driver
-  set loads {}
-  set connected [$driver connected_pin_iterator]
-  while {[$connected has_next]} {
-    set other [$connected next]
-    if {[$other is_load] && [$other is_leaf]} {
-      lappend loads $other
-    }
-  }
-  $connected finish
-  # A dummy load of the tree builder drives nothing; its input is judged like any other.
-  foreach load $loads {
-    set load_name [get_full_name $load]
-    if {[dict exists $seen $load_name]} {
-      continue
-    }
-    dict set seen $load_name 1
-    lappend network $load
-    set cell [get_cells -of_objects $load]
-    set master [get_property $cell ref_name]
-    set pin_name [get_property $load lib_pin_name]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
-    } elseif {[regexp {^ICG} $master] && $pin_name eq "CLK"} {
-      lappend queue [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
-    }
-  }
-}
+set network [dict values $seen]
 
 # Every clock pin of a register, register file or channel must be on the traced network.
 set unreached {}

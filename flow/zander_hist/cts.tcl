@@ -100,33 +100,44 @@ foreach iterm [$core_net getITerms] {
 }
 
 # Spine
-# The root buffer sits under the core_clk pin and drives the M7 spine to a repeater in the plain
-# channel above channel 2, which feeds two spine buffers in the plain channel in the middle of
-# the stack, one for each half. Buffers can only stand in the north band and the plain channels,
-# which are one channel pitch (about 80 um) apart. Every stage up to the quarter buffers spans
-# two pitches, because on M7 a buffer costs more than the wire it saves.
+# The root buffer sits under the core_clk pin and drives the M7 spine through a repeater in the
+# plain channel above channel 1 to the trunk buffer in the plain channel above channel 2, which
+# feeds, through a repeater above channel 3, two spine buffers in the plain channel in the middle
+# of the stack, one for each half. Buffers can only stand in the north band and the plain
+# channels, which are one channel pitch (about 80 um) apart. No stage up to the quarter buffers
+# spans more than about one and a half pitches: the extraction gives the 0.16 um rule wire the
+# resistance of a minimum-width one (about 12 ohm/um on M7), and in release 1.2, whose stages
+# spanned two pitches, the inputs of the trunk, spine and half buffers reached 65 to 79 ps of
+# transition at every corner against the 50 ps limit on clock paths.
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set trunk_x [expr {$spine_x - 4.0}]
 set spur_x [expr {$spine_x + 4.0}]
 set middle [expr {$count / 2}]
 
 set root_net [add_buffer core_root BUFx24_ASAP7_75t_L $spine_x [expr {$die_top - 4.0}] $core_net]
+set root_net [add_buffer core_root_repeater BUFx24_ASAP7_75t_L $spine_x [gap_above [expr {$middle - 3}]] $root_net]
 set trunk_net [add_buffer core_trunk BUFx24_ASAP7_75t_L $trunk_x [gap_above [expr {$middle - 2}]] $root_net]
+set trunk_net [add_buffer core_trunk_repeater BUFx24_ASAP7_75t_L [expr {$trunk_x - 6.0}] [gap_above [expr {$middle - 1}]] $trunk_net]
 
 # Balanced tree
-# Each spine buffer drives a half buffer two pitches away, and each half drives the quarter
+# Each spine buffer drives a half buffer two pitches away through a repeater a pitch away, and
+# each half drives the quarter
 # buffers one pitch away on each side. A quarter location sits in the plain channel above its
 # second channel and holds one buffer for each of its two channels, which drives that channel's
 # clock pin and the spur buffer next to it. One channel's pin is
-# beside its buffer and the other's a pitch north, so every channel pin is five levels from the
+# beside its buffer and the other's a pitch north, so every channel pin is eight levels from the
 # root. The spur buffers feed the M6 spurs to the registers beside the channel, so that a
 # channel and its registers part only there. One quarter buffer for both channels left 59 ps of
-# transition on its net.
+# transition on its net. Each channel has a west and an east spur, each with a BUFx16f of its
+# own: one BUFx12f for both columns left the far delay buffers of release 1.2's spurs at 73 to
+# 86 ps of transition at SS.
 set spur_nets {}
 set quarter_nets {}
 foreach half_gap [list [expr {$middle - 2}] [expr {$middle + 2}]] {
   set side [expr {$half_gap < $middle ? "north" : "south"}]
   set spine_net [add_buffer core_spine_$side BUFx24_ASAP7_75t_L $trunk_x [gap_above $middle] $trunk_net]
+  set spine_net [add_buffer core_spine_repeater_$side BUFx24_ASAP7_75t_L [expr {$trunk_x - 10.0}] \
+    [gap_above [expr {($middle + $half_gap) / 2}]] $spine_net]
   set half_net [add_buffer core_half_$half_gap BUFx24_ASAP7_75t_L [expr {$trunk_x - 4.0}] [gap_above $half_gap] $spine_net]
   foreach quarter_gap [list [expr {$half_gap - 1}] [expr {$half_gap + 1}]] {
     foreach index [list [expr {$quarter_gap - 1}] $quarter_gap] offset {-2.0 0.0} {
@@ -143,7 +154,10 @@ foreach half_gap [list [expr {$middle - 2}] [expr {$middle + 2}]] {
         set spur_y [gap_above $index]
         set spur_at $spur_x
       }
-      dict set spur_nets $index [add_buffer core_spur_$index BUFx12f_ASAP7_75t_L $spur_at $spur_y $quarter_net]
+      foreach column {west east} offset {0.0 2.0} {
+        dict set spur_nets $index $column [add_buffer core_spur_${index}_$column BUFx16f_ASAP7_75t_L \
+          [expr {$spur_at + $offset}] $spur_y $quarter_net]
+      }
     }
   }
 }
@@ -155,7 +169,7 @@ foreach half_gap [list [expr {$middle - 2}] [expr {$middle + 2}]] {
 # its far end saw 110 to 112 ps of transition after routing (run 18 finish stage). Standing in
 # the band's first rows, the spur stretched the quarter net across channel 0, and its own input
 # saw 117 ps of transition on the placement estimate (first clock tree stage of run 19).
-set north_spur_net [add_buffer core_spur_north BUFx12f_ASAP7_75t_L [expr {$spur_x + 8.0}] [gap_above 1] [dict get $quarter_nets 0]]
+set north_spur_net [add_buffer core_spur_north BUFx12f_ASAP7_75t_L [expr {$spur_x + 10.0}] [gap_above 1] [dict get $quarter_nets 0]]
 
 # Register groups
 # Every core_clk register and clock gate joins a group with a root buffer of its own: the west or
@@ -205,9 +219,11 @@ proc nearest_channel {y} {
 
 set groups {}
 set group_sinks {}
+set group_x {}
 foreach iterm $core_sinks {
   set inst [$iterm getInst]
   lassign [centre [$inst getBBox]] x y
+  set column [expr {$x < $spine_x ? "west" : "east"}]
   if {[drives_result $inst]} {
     set group output
     set feed [dict get $spur_nets $middle]
@@ -218,7 +234,7 @@ foreach iterm $core_sinks {
     set target 0
   } else {
     set index [nearest_channel $y]
-    set group [expr {$x < $spine_x ? "west" : "east"}]_$index
+    set group ${column}_$index
     set feed [dict get $spur_nets $index]
     set target $index
   }
@@ -228,6 +244,17 @@ foreach iterm $core_sinks {
   dict set groups $group feed $feed
   dict set groups $group target $target
   dict lappend group_sinks $group $iterm
+  dict lappend group_x $group $x
+}
+
+# A group on a channel's spurs takes the spur of the column where the centre of its sinks lies.
+dict for {group info} $groups {
+  set feed [dict get $info feed]
+  if {[llength $feed] == 4} {
+    set xs [dict get $group_x $group]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    dict set groups $group feed [dict get $feed [expr {$x < $spine_x ? "west" : "east"}]]
+  }
 }
 
 # Group roots
@@ -258,6 +285,47 @@ dict for {group info} $groups {
   }
   dict set groups $group root [$block findInst clkbuf_group_$group]
   lappend tree_nets [$net getName]
+}
+
+# Column spur repeaters
+# A column spur whose farthest load stands more than 130 um from its buffer gets a repeater at its
+# loads' mean x in the spur buffer's plain channel, which then drives them all. On the extracted
+# routes of run 31's first trial of this tree, channel 0's west spur reached its delay buffers
+# 156 um away and they saw 66 to 68 ps of transition at SS; the other column spurs reached 75 to
+# 121 um and stayed under 48 ps. Measured here between cell centres, before the delay buffers,
+# channel 0's west spur and the east spurs of channels 1 and 2 pass 130 um.
+set spur_nets_now {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_core_spur_\d+_(west|east)$} [$net getName]]} {
+    lappend spur_nets_now $net
+  }
+}
+foreach net $spur_nets_now {
+  lassign [centre [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
+  set loads {}
+  set farthest 0.0
+  set x 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [centre [[$iterm getInst] getBBox]] load_x load_y
+    set farthest [expr {max($farthest, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
+    set x [expr {$x + $load_x}]
+    lappend loads $iterm
+  }
+  if {$farthest <= 130.0} {
+    continue
+  }
+  set x [expr {$x / [llength $loads]}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set repeated [add_buffer [string range [$net getName] 7 end]_repeater BUFx16f_ASAP7_75t_L $x $driver_y $net]
+  foreach iterm $loads {
+    $iterm connect $repeated
+  }
+  puts [format "spur repeater: %s, farthest load %.1f um, repeater at x = %.1f um" [$net getName] $farthest $x]
 }
 
 # Gated branches and HCLK

@@ -293,7 +293,23 @@ set keepouts [concat [channel_edge_keepouts] [channel_edge_low_keepouts]]
 if {[llength $marker_nets]} {
   lappend keepouts {*}[channel_corner_keepouts]
 }
-detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1 -droute_end_iter 24
+# The router can stop on a pin it finds no access point for (DRT-1231), on a net that the ECO did
+# not touch (run 31's first trial: the SE pin of a settings flop). Every signal net then loses its
+# wires and is routed again on its guides.
+if {[catch {detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1 -droute_end_iter 24} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "route ECO: detailed route stopped on a pin without access point ($message); $unrouted nets lose their wires and are routed again"
+  detailed_route -output_drc $reports/10_route_eco_drc.rpt -verbose 1 -droute_end_iter 24
+}
 set markers [count_route_markers $reports/10_route_eco_drc.rpt]
 
 # Marker repair

@@ -54,6 +54,29 @@ foreach pin $pins {
 }
 close $handle
 
+# Clock path pins
+# The SDC holds clock paths to 50 ps, which the limit above does not apply. The driver of every
+# clock network pin over 45 ps goes on the list too. After run 31's tree, the far delay buffers
+# on channel 4's east spur read 47.6 to 50.4 ps at SS, nearly all of it in the wire: the SLVT
+# twin of its BUFx16f brought them to 45.9 to 48.7 ps (probe on the routed database).
+source flow/common/clock_network.tcl
+set clock_limit 45.0
+set clock_listed 0
+set handle [open $::env(SLEW_ECO_LIST) a]
+foreach pin [dict values [clock_network_pins]] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_limit || [$pin is_top_level_port]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    puts $handle [list [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin] [format %.1f $slew]]
+    incr clock_listed
+  }
+}
+close $handle
+puts "slew ECO: $clock_listed clock path pins over $clock_limit ps"
+
 # Setup misses
 # The cells of each path that misses setup at SS go to SLVT as well: run 18 missed by 4.0 ps on
 # the statistics select, whose chain of repeaters global route's electrical repair had lengthened.

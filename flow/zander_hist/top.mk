@@ -146,13 +146,13 @@ $(TOP_STAMPS)/detail_route: $(TOP_STAGES)/9_hold.odb flow/zander_hist/detail_rou
   flow/zander_hist/route_markers.tcl TOP_FORCE
 	$(top_stamp)
 $(TOP_STAMPS)/route_eco: $(TOP_STAGES)/10_detail_route.odb $(TOP_STAGES)/10_detail_route.markers.txt \
-  flow/zander_hist/route_eco.tcl flow/zander_hist/slew_eco.tcl flow/zander_hist/hold_eco.tcl flow/zander_hist/route_abstract.tcl \
+  flow/zander_hist/route_eco.tcl flow/zander_hist/slew_eco.tcl flow/common/clock_network.tcl flow/zander_hist/hold_eco.tcl flow/zander_hist/route_abstract.tcl \
   flow/zander_hist/route_markers.tcl $(TOP_COMMON) TOP_FORCE
 	$(top_stamp)
 $(TOP_STAMPS)/spacing_eco: $(TOP_STAGES)/10_route_eco.odb flow/zander_hist/spacing_eco.tcl flow/zander_hist/wide_wires.tcl \
   flow/zander_hist/route_abstract.tcl flow/zander_hist/route_markers.tcl $(TOP_COMMON) TOP_FORCE
 	$(top_stamp)
-$(TOP_STAMPS)/finish: $(TOP_STAGES)/10_spacing_eco.odb flow/zander_hist/finish.tcl flow/zander_hist/slew_eco.tcl flow/zander_hist/hold_swap.tcl $(TOP_COMMON) TOP_FORCE
+$(TOP_STAMPS)/finish: $(TOP_STAGES)/10_spacing_eco.odb flow/zander_hist/finish.tcl flow/zander_hist/slew_eco.tcl flow/common/clock_network.tcl flow/zander_hist/hold_swap.tcl $(TOP_COMMON) TOP_FORCE
 	$(top_stamp)
 
 $(TOP_STAGES)/8_cts.odb: $(TOP_STAMPS)/cts
