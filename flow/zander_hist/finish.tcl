@@ -10,6 +10,29 @@ foreach {stage file} {"routing ECO" 10_route_eco.status "spacing ECO" 10_spacing
   close $handle
 }
 
+# Shared tree to SLVT
+# The buffers from the root to the quarter buffers (18 BUFx24 and BUFx16f) are on the clock path
+# of every channel and every top register of core_clk, and go to their SLVT twins, which have
+# the same layout. The repeaters that keep the tree's M7 stages under the 50 ps clock path limit
+# had put the top's latest register at 615.3 ps at SS in run 31 (clock check), over the 600 ps
+# insertion limit; with the twins a probe on the same routed database gave 573.2 ps, and every
+# channel pin 42 to 43 ps earlier. Balance is unchanged, since every sink shares these buffers.
+set shared 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^clkbuf_core_(root|root_repeater|trunk|trunk_repeater|spine_.*|half_\d+|quarter_\d+)$} [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || ![$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+    error "shared tree: cannot swap [$inst getName] ($master) to its SLVT twin"
+  }
+  incr shared
+}
+if {$shared != 18} {
+  error "shared tree: $shared buffers swapped, expected 18"
+}
+puts "shared tree: $shared buffers to SLVT"
+
 # Transition ECO
 # A session of its own extracts the routed wires and lists the driver of every pin over 95 ps at
 # SS, and each goes from LVT to its SLVT twin, which has the same layout, so no wire moves.
