@@ -4,7 +4,7 @@ Design review
 The plan of Zander-HIST was read against the requirements before design
 work, and each finding below came with a failing case, worked step by
 step. A second reading of the plan added cases S1 to S5, and the models and
-runs since added S6 to S26. The table keeps the case, its
+runs since added S6 to S27. The table keeps the case, its
 severity, what we changed, the test or run that covers it, and whether that
 cover has run and passed. Run numbers refer to the records in ``runs/``.
 
@@ -675,6 +675,35 @@ Findings
        exactly -3.00 ps, the bare SS view failed, and the channel's views
        came out byte for byte as before. Release 1.2's files are still
        bare: open until a ``make views`` after commit ``52a23ce``.
+   * - S27
+     - Found on release 1.2 from a clean checkout: pins on clock paths
+       over the grade's 50 ps (``set_max_transition -clock_path``), which
+       the sign-off command's ``electrical`` check does not apply. Channel:
+       each bank's BUFx16f drove both clock pins, 53.1 ps at SS (8 pins).
+       Top: the extraction gives the 0.16 um tree wire the resistance of a
+       minimum-width one, so its two-pitch M7 stages put up to 79 ps on the
+       trunk, spine and half buffers' inputs at every corner, and one
+       BUFx12f driving both columns' spurs up to 86.3 ps on the far delay
+       buffers at SS (22 pins at SS, 13 at TT, 11 at FF). The project's
+       clock check read only the sinks and the clock gates.
+     - high
+     - Channel: one BUFx16f beside each bank clock pin. Top: repeaters
+       halve the root, trunk and spine stages; each channel has a west and
+       an east spur with a BUFx16f each, and a spur whose farthest load
+       stands over 130 um away gets a repeater in its column. New check
+       ``make clock-path-slew``: every pin of each level's clock network
+       traced through the sign-off netlist, on the sign-off SPEF, in both
+       modes at SS, TT and FF, held to the SDC's clock path limit.
+     - ``make clock-path-slew`` in ``make signoff``; its selftest (the
+       channel held to 20 ps)
+     - Run 31: the check failed on the release 1.2 tree rebuilt on the new
+       channel (23 pins over at SS, 85.2 ps; probe netlist and SPEF) and
+       on its 20 ps selftest; on run 31's sign-off runs it passed at both
+       levels in both modes and every corner (channel worst 43.9 ps, top
+       48.70 ps at SS), and both sign-off runs passed. Closed for the
+       clock path limit in run 31's build, which is not a release; release
+       1.2 keeps the misses (README, Known weaknesses). Run 31's flat
+       timing missed insertion (604.3 ps) and skew (102.2 ps): open.
 
 Review of the clock tree
 ------------------------
@@ -781,8 +810,10 @@ covers them:
        tree stage moves each ``HCLK`` leaf buffer that stands more than
        5 um from its loads' centre to that centre (S18).
      - clock check of the routed top (clock slew)
-     - Run 27's clock check: worst clock transition 41.9 ps against 50 ps:
-       closed.
+     - Run 27's clock check passed (41.9 ps), but it read only the sinks and
+       clock gates: release 1.2's far delay buffers on the spurs had up to
+       86.3 ps (S27). Run 31 splits the spurs and adds column repeaters:
+       48.70 ps at SS on its sign-off parasitics, closed with S27.
    * - T9
      - A trunk share that counted nets by name would lose a trunk net that
        the tree builder renamed.

@@ -724,7 +724,17 @@ Open items
        seeds, clean (runs 27, 28 and 30).
    * - Top clock check
      - PASS (run 27): trunk share on M6-M7 91.2%, clock transition 41.9
-       ps; the sign-off ``clocks`` check passed at every corner.
+       ps at the sinks and clock gates; the sign-off ``clocks`` check
+       passed at every corner.
+   * - Clock path transitions
+     - Release 1.2 is over the grade's 50 ps on clock paths, which the
+       sign-off ``electrical`` check does not apply: channel bank clock
+       buffers up to 53.08 ps at SS, the top's far spur delay buffers up
+       to 86.34 ps at SS and its trunk buffers' inputs up to 79.00 ps at
+       FF (README, Known weaknesses). Run 31 rebuilt both levels with the
+       fix (worst 48.70 ps at SS, ``make clock-path-slew``); that build
+       is not a release, and its clock insertion and port timing differ
+       from the table above.
    * - Views
      - ``make views`` on run 27's databases: see doc/release.rst, section
        Release 1.2. The channel's Liberty views are judged against flat

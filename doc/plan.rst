@@ -243,19 +243,25 @@ channel 7's ready to the north band).
 ``core_clk`` enters at the middle of the north edge. Buffers can only stand
 in the north band, the columns and the plain channels, which are one channel
 pitch (79.92 um) apart, so the tree is laid out on that pitch. A BUFx24
-root under the pin drives an M7 trunk to a repeater in the plain channel
-above channel 2, which feeds two spine buffers in the plain channel in the
-middle of the stack. Each spine buffer drives a half buffer two pitches
-north or south, and each half drives the quarter buffers one pitch either
-side. A quarter location sits in the plain channel above its second channel
-and holds one BUFx16f for each of its two channels, which drives that
-channel's clock pin and a spur buffer beside the pin. Every channel pin is therefore five buffers from the top's pin, and
-the paths differ only in the last pitch. The spur buffers feed the M6 spurs
-to the top's registers and clock gates beside each channel. Channel 0's
-spur buffer stands in the plain channel below it rather than in the north
+root under the pin drives the M7 trunk through a BUFx24 repeater in the
+plain channel above channel 1 to the trunk buffer in the plain channel above
+channel 2, which feeds, through a repeater above channel 3, two spine buffers
+in the plain channel in the middle of the stack. Each spine buffer drives a
+half buffer two pitches north or south through a repeater one pitch away,
+and each half drives the quarter buffers one pitch either side. A quarter
+location sits in the plain channel above its second channel and holds one
+BUFx16f for each of its two channels, which drives that channel's clock pin
+and two spur buffers beside the pin. Every channel pin is therefore eight
+buffers from the top's pin, and the paths differ only in the last pitch.
+Each channel has a west and an east spur, each driven by a BUFx16f of its
+own, which feed the M6 spurs to the top's registers and clock gates in that
+column beside the channel; a spur whose farthest load stands more than
+130 um from its buffer gets a BUFx16f repeater in the column. Channel 0's
+spur buffers stand in the plain channel below it rather than in the north
 band, whose own logic left no straight M6 path west (1.37 times the straight
-length in the first global route of run 16). The north band hangs on channel
-0's spur and the output register on the spur in the middle. Every register
+length in the first global route of run 16). The north band hangs on a spur
+of its own from channel 0's quarter buffer and the output register on the
+spurs in the middle. Every register
 group shares the tree with its channels down to the quarter level, so the
 branches that differ are short and made of cells, which keeps the balance at
 every corner. Run 11 had hung the north band on the root behind 25 BUFx2,
@@ -264,13 +270,20 @@ hold.
 
 Every net of the top's own tree, from the root to the spurs, is 0.16 um wide
 on M6 and M7, the next width in the kit's width tables, with the wide-metal
-spacing of 0.072 um. At the minimum width a two-pitch M7 stage lost 65 ps in
-the wire alone, and the pins arrived at 423 ps in the clock tree stage (a
-trial of the previous tree); with the wide wire each stage costs about
-45 ps, nearly all of it in the buffer. The spurs run up to 300 um along the
-plain channels and into the columns, and at the minimum M6 width (12 ohm/um)
-their far loads, clock gates among them, saw 188 ps of transition on global
-routes (run 16).
+spacing of 0.072 um. The clock tree stage's estimates credit that width
+(about 2.4 ohm/um), but the extraction that the routed timing, the sign-off
+command and the clock path slew check read gives the wide wire the
+resistance of a minimum-width one (2,217 ohm for the 185 um root stage of
+release 1.2, about 12 ohm/um). Release 1.2's stages of two pitches
+therefore put 65 to 81 ps of transition on the inputs of the trunk, spine
+and half buffers, and one BUFx12f driving both columns' spurs 73 to 86 ps
+on the far delay buffers, against the grade's 50 ps on clock paths (run
+31). The repeaters, the split spurs and the column repeaters above are the
+fix; the finish stage puts the 18 buffers from the root to the quarter
+buffers, which every ``core_clk`` sink shares, on their SLVT twins, which
+took 42 to 43 ps off every channel pin in run 31. The spurs run up to 300 um along the plain channels and into the
+columns, and at the minimum M6 width (12 ohm/um) their far loads, clock
+gates among them, saw 188 ps of transition on global routes (run 16).
 
 The global router blocks M7 over a macro whose own obstruction reaches M6,
 which the channel's abstract does. In run 13 every net that crossed a
@@ -339,10 +352,13 @@ grade's late cell derate, which its view leaves out.
    * - Part
      - Budget (ps)
      - Estimate or measured (ps)
-   * - top pin to channel pin: five buffers on M7 stages of two pitches,
-       and the delay buffers that balance the pins
+   * - top pin to channel pin: the tree's buffers on M7 (in run 16 five
+       on stages of two pitches; since run 31 eight on stages of up to
+       one and a half pitches, the shared ones on SLVT), and the delay
+       buffers that balance the pins
      - 340
-     - 266.9 to 275.3
+     - 266.9 to 275.3 (run 16); 339.5 to 359.4 routed and extracted (run
+       31, clock check), over the budget
    * - channel pin to register
      - 215
      - 128.3 to 186.9 (view), 156.3 to 204.1 with the register files

@@ -47,7 +47,11 @@ Release 1.2 is run 27 (``runs/27_release.rst``): a clone of commit
 and the current release. **Both levels are signed off.** The documents
 and records were brought up to date with run 27's figures in the commits
 that follow it; the design, constraints and flow are those of
-``108a7fb``. What changed since release 1.1:
+``108a7fb``. Found after the release: its clock paths break the grade's
+50 ps limit (channel up to 53.08 ps, top up to 86.34 ps at SS), which the
+sign-off command's ``electrical`` check does not apply (review case S27,
+README section Known weaknesses). Run 31 rebuilt both levels with the fix;
+no release has been made from it. What changed since release 1.1:
 
 - The channel's Liberty views carry the grade. OpenROAD's model writer
   drops the derates and takes the ports at zero transition, so the views

@@ -344,3 +344,15 @@ standard-cell area without taps and fill.
      - 0
      - 0 on the windows drawn
      - 3,184.5
+   * - `31 <31_clock_path_slew.rst>`_
+     - ``e72bb3d``, both levels rebuilt into an empty folder
+     - channel and top
+     - clock path transitions under 50 ps at both levels (clock path check
+       PASS, worst 48.70 ps); both sign-off runs PASS; flat timing FAIL
+       (``core_clk`` insertion 604.3 ps, skew 102.2 ps)
+     - +8.9
+     - 0
+     - +4.9
+     - 0
+     - 0 on the windows drawn
+     - 3,206.5
