@@ -38,8 +38,8 @@ puts "shared tree: $shared buffers to SLVT"
 # SS, and each goes from LVT to its SLVT twin, which has the same layout, so no wire moves.
 # Pins that the twin does not bring under the limit stay in the final timing report. After the
 # routing ECO stage's repeaters, this list holds the pins that it left, and the cells of paths
-# that miss setup, and the drivers of clock path pins over 45 ps, under the SDC's 50 ps on clock
-# paths.
+# that miss setup, the drivers of clock path pins over 45 ps, under the SDC's 50 ps on clock
+# paths, and the delay buffers ahead of channel pins more than 10 ps late (slew_eco.tcl).
 set ::env(SLEW_ECO_ODB) $top_build/stages/10_spacing_eco.odb
 set eco_list $top_build/stages/10_slew_eco.txt
 file delete $eco_list

@@ -77,6 +77,45 @@ foreach pin [dict values [clock_network_pins]] {
 close $handle
 puts "slew ECO: $clock_listed clock path pins over $clock_limit ps"
 
+# Channel pin balance
+# The clock tree stage balances the channel pins on global routes whose estimate credits the tree
+# wire's width, which the extraction does not. Extracted, run 31's even channel pins came 17 to 20
+# ps after the odd ones (339.5 to 359.4 ps at SS), each behind one BUFx4 delay buffer, and flat
+# timing put the latest register at 604.3 ps and the skew at 102.2 ps, over 600 and 100. The delay
+# buffers ahead of each channel pin more than 10 ps after the earliest go on the list for their
+# SLVT twins, which brought those pins to 347.8 to 351.2 ps on that database (probe).
+set pin_arrivals {}
+foreach cell [get_cells -filter "ref_name == hist_channel" *] {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == core_clk"]
+  dict set pin_arrivals [get_full_name $pin] [list $pin [get_property $pin arrival_max_rise]]
+}
+if {[dict size $pin_arrivals] != 8} {
+  error "pin balance: [dict size $pin_arrivals] channel clock pins, expected 8"
+}
+set earliest [tcl::mathfunc::min {*}[lmap {name value} $pin_arrivals {lindex $value 1}]]
+set balance_listed 0
+set handle [open $::env(SLEW_ECO_LIST) a]
+dict for {name value} $pin_arrivals {
+  lassign $value pin arrival
+  if {$arrival - $earliest <= 10.0} {
+    continue
+  }
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![string match clkbuf_delay_* [get_full_name $cell]]} {
+      break
+    }
+    puts $handle [list [get_full_name $cell] $name balance]
+    puts [format "pin balance: %s at %.1f ps, %.1f ps after the earliest, %s listed" $name $arrival \
+      [expr {$arrival - $earliest}] [get_full_name $cell]]
+    incr balance_listed
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+close $handle
+puts "pin balance: $balance_listed delay buffers listed"
+
 # Setup misses
 # The cells of each path that misses setup at SS go to SLVT as well: run 18 missed by 4.0 ps on
 # the statistics select, whose chain of repeaters global route's electrical repair had lengthened.
