@@ -703,7 +703,9 @@ Findings
        48.70 ps at SS), and both sign-off runs passed. Closed for the
        clock path limit in run 31's build, which is not a release; release
        1.2 keeps the misses (README, Known weaknesses). Run 31's flat
-       timing missed insertion (604.3 ps) and skew (102.2 ps): open.
+       timing missed insertion (604.3 ps) and skew (102.2 ps); run 32 put
+       the late channel pins' delay buffers on SLVT twins and passed
+       (595.0 ps, 92.9 ps): closed, not released.
 
 Review of the clock tree
 ------------------------

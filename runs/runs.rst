@@ -356,3 +356,15 @@ standard-cell area without taps and fill.
      - 0
      - 0 on the windows drawn
      - 3,206.5
+   * - `32 <32_pin_balance.rst>`_
+     - ``e5c48d2`` on run 31's build folder
+     - top
+     - late channel pins' delay buffers on SLVT twins; flat timing PASS
+       (insertion 595.0 ps, skew 92.9 ps); top sign-off PASS; clock path
+       check PASS
+     - +8.9
+     - 0
+     - +4.9
+     - 0
+     - 0 on the windows drawn
+     - 3,206.5
