@@ -357,8 +357,8 @@ grade's late cell derate, which its view leaves out.
        one and a half pitches, the shared ones on SLVT), and the delay
        buffers that balance the pins
      - 340
-     - 266.9 to 275.3 (run 16); 339.5 to 359.4 routed and extracted (run
-       31, clock check), over the budget
+     - 266.9 to 275.3 (run 16); 339.5 to 351.2 routed and extracted (run
+       32, clock check), over the budget
    * - channel pin to register
      - 215
      - 128.3 to 186.9 (view), 156.3 to 204.1 with the register files

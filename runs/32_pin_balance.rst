@@ -47,7 +47,9 @@ SLVT twins).
    * - Flat timing
      - PASS: setup +8.9 ps, hold +4.9 ps (into a channel +81.8 and +22.2
        ps); ``core_clk`` 502.1 to 595.0 ps at SS in one analysis, skew
-       92.9 ps; at FF 340.8 to 403.8 ps, skew 63.0 ps
+       92.9 ps; at FF 340.8 to 403.8 ps, skew 63.0 ps. From the early
+       to the late derate (printed as information): 436.9 to 595.0 ps at
+       SS, spread 158.1 ps; 297.6 to 403.8 ps at FF, spread 106.2 ps
      - FAIL: 604.3 ps, skew 102.2 ps
    * - ``zander_hist`` sign-off
      - SIGNOFF PASS, 30 checks: setup +8.9 ps, hold +4.9 ps, 288.21 mW,
@@ -69,6 +71,13 @@ Weaknesses
 
 * The flat insertion has 5.0 ps of margin and the skew 7.1 ps, about what
   release 1.2 had (594.2 ps, 93.5 ps).
+* The early-to-late spread, which the README lists as a miss, is 158.1 ps
+  at SS against release 1.2's 157.6 ps (run 27): the latest register on
+  the late derate moved from 594.2 to 595.0 ps and the earliest on the
+  early derate from 436.6 to 436.9 ps, after the repeaters, split spurs
+  and SLVT twins of runs 31 and 32. At FF it is 106.2 ps, also over 100
+  ps. These lines were added to this record afterwards, from the run's
+  flat timing report (``build/analysis/flat/flat_timing.txt``).
 * The balance is still made on global routes that credit the rule wire's
   width; the SLVT twins correct it after routing in one step of a BUFx4's
   flavour, not to a measured target.
